@@ -114,6 +114,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 
 # -----------------------------------------------------------------------------
 # Reports
@@ -133,3 +134,4 @@ $(STAGE_DIR)/2_4_floorplan_pdn.odb:   $(FLOW_DIR)/bump_map.tcl $(POST_PDN_TCL)
 $(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(STAGE_DIR)/3_2_place_iop.odb:       $(PRE_IO_PLACEMENT_TCL)
 $(STAGE_DIR)/4_1_cts.odb:             $(PRE_CTS_TCL) $(POST_CTS_TCL) $(RAST_SDC)
+$(STAGE_DIR)/5_1_grt.odb:             $(PRE_GLOBAL_ROUTE_TCL)
