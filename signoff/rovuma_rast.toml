@@ -104,3 +104,58 @@ input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+# The log-opacity table is indexed by the exponent and the top five mantissa
+# bits of the opacity (Specification, Section 5.1), so its five low bits are
+# read by nothing.
+[[allow]]
+what   = "unread_input"
+names  = ["gs_data[80]", "gs_data[81]", "gs_data[82]", "gs_data[83]", "gs_data[84]"]
+reason = "the log-opacity table reads only the opacity's exponent and top five mantissa bits (Specification, Section 5.1)"
+
+# =============================================================================
+# Scan, which the flow adds
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps flops for scan flops, stitches nine chains and ANDs each chain's end with scan_en into scan_out"
+
+# =============================================================================
+# Clock-domain crossings (Specification, Section 9; Interface, registers)
+# =============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.request_q", "u_cdc.acknowledge_q", "u_cdc.armed_q"]
+reason = "the four-phase handshake's request, acknowledge and ready levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.u_stage0", "u_core_reset.u_stage1"]
+modes  = ["func"]
+reason = "core reset: asserted asynchronously, released through the two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.u_stage0", "u_apb_reset.u_stage1"]
+modes  = ["func"]
+reason = "APB reset: asserted asynchronously, released through the two-stage synchronizer on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.core_index", "u_cdc.core_write", "u_cdc.core_wdata"]
+reason = "register index, direction and write data, held by the APB side from the request's rise until the acknowledge returns, and taken by the core only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.apb_rdata"]
+reason = "read data, held by the core from the acknowledge's rise until the request falls, and taken by the APB side only once the synchronized acknowledge is high"
