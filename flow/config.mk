@@ -117,6 +117,20 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 
 # -----------------------------------------------------------------------------
+# Timing ECO on the routed database
+# -----------------------------------------------------------------------------
+
+# The fill stage (the kit has no metal fill rules) copies the routed
+# database, and its hook repairs what misses these margins (ps) with the
+# routed wires extracted.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/post_route_eco.tcl
+export ECO_SETUP_MARGIN      = 5
+export ECO_HOLD_MARGIN       = 10
+# The fill stage erases the route stage's variables, so the hook has its own.
+export ECO_FILL_CELLS        = $(FILL_CELLS)
+export ECO_ANTENNA_ROUNDS    = 5
+
+# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 
@@ -135,3 +149,4 @@ $(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(STAGE_DIR)/3_2_place_iop.odb:       $(PRE_IO_PLACEMENT_TCL)
 $(STAGE_DIR)/4_1_cts.odb:             $(PRE_CTS_TCL) $(POST_CTS_TCL) $(RAST_SDC)
 $(STAGE_DIR)/5_1_grt.odb:             $(PRE_GLOBAL_ROUTE_TCL)
+$(STAGE_DIR)/6_1_fill.odb:            $(POST_DENSITY_FILL_TCL)
