@@ -111,3 +111,9 @@ include checks/checks.mk
 report-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_place \
 	  STAGE_ODB=3_place.odb STAGE_REPORT=3_place_timing.rpt
+
+# The picture in runs/ and the README, drawn from the final GDS
+.PHONY: layout-png
+layout-png:
+	$(PYTHON_EXE) flow/gds_png.py $(RESULTS)/6_final.gds \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/layout.png 900
