@@ -22,8 +22,9 @@ proc eco_extract { } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
+  # The flow defines one corner for each name in CORNERS.
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
 }
 
