@@ -126,6 +126,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/post_route_eco.tcl
 export ECO_SETUP_MARGIN      = 5
 export ECO_HOLD_MARGIN       = 10
+export ECO_PORT_BUFFER       = BUFx2_ASAP7_75t_R
+export ECO_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
+export ECO_CLOCK_SLEW        = 70
+export ECO_SLEW_MARGIN       = 20
 # The fill stage erases the route stage's variables, so the hook has its own.
 export ECO_FILL_CELLS        = $(FILL_CELLS)
 export ECO_ANTENNA_ROUNDS    = 5

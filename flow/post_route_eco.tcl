@@ -3,15 +3,24 @@
 # =============================================================================
 
 # Sourced after the fill stage has copied 5_route.odb to 6_1_fill.odb. The
-# routed wires are extracted, and if setup or hold misses its margin at
-# either corner, the misses are repaired, the new and moved cells are
-# legalized, only their nets are routed again, and 6_1_fill.odb is written
-# anew. With nothing to repair the copy stands unchanged.
+# routed wires are extracted and the database is held to what sign-off
+# asks of it:
+#   - every scan port has a buffer between it and the logic (the flow's
+#     port buffering skips ports under case analysis);
+#   - scan inputs carry the shift mode's hold budget (at least 0 ps from
+#     the mean clock arrival), which the flow's SDC leaves out;
+#   - slew and capacitance meet Liberty's limits with the routed wires
+#     (the scan-enable tree was sized with placement estimates);
+#   - setup and hold meet their margins at both corners.
+# What misses is repaired, the new and moved cells are legalized, only
+# their nets are routed again, and 6_1_fill.odb is written anew. With
+# nothing to repair the copy stands unchanged.
 
 set block [ord::get_db_block]
 
 set ::eco_setup_margin $::env(ECO_SETUP_MARGIN)
 set ::eco_hold_margin  $::env(ECO_HOLD_MARGIN)
+set ::eco_port_buffer  $::env(ECO_PORT_BUFFER)
 
 # -----------------------------------------------------------------------------
 # Parasitics from the routed wires, at both corners
@@ -31,13 +40,58 @@ proc eco_extract { } {
 set_propagated_clock [all_clocks]
 eco_extract
 
+# Shift-mode hold budgets of the scan inputs, as in the shift-mode SDC: the
+# chain heads' hold is then repaired with the rest.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk]  -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports {scan_in[8]}]
+
+# -----------------------------------------------------------------------------
+# What misses
+# -----------------------------------------------------------------------------
+
+proc eco_unbuffered_scan_ports { block } {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if { ![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]] } {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+# Register and macro clock pins whose slew at the slow corner is over the
+# limit. Sign-off holds clock pins to 60 ps at the typical corner; the flow
+# has no typical corner, and on this layout a pin's typical slew was about
+# 0.73 of its slow one.
+proc eco_slow_clock_pins { limit } {
+  set over {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    if { [get_property $pin slew_max] > $limit } {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 981 "ECO start: setup WNS [format %.2f $setup_before] ps, hold WNS [format %.2f $hold_before] ps"
+set slew_before  [sta::max_slew_violation_count]
+set cap_before   [sta::max_capacitance_violation_count]
+set ports_before [llength [eco_unbuffered_scan_ports $block]]
+set clocks_before [llength [eco_slow_clock_pins $::env(ECO_CLOCK_SLEW)]]
+utl::info FLW 981 "ECO start: setup WNS [format %.2f $setup_before] ps, hold WNS [format %.2f $hold_before] ps, $slew_before slew and $cap_before capacitance violations, $ports_before unbuffered scan ports, $clocks_before clock pins over $::env(ECO_CLOCK_SLEW) ps"
 report_tns
 
-if { $setup_before >= $::eco_setup_margin && $hold_before >= $::eco_hold_margin } {
-  utl::info FLW 982 "ECO: both margins met, 6_1_fill.odb is the routed database"
+if { $setup_before >= $::eco_setup_margin && $hold_before >= $::eco_hold_margin
+     && $slew_before == 0 && $cap_before == 0 && $ports_before == 0 && $clocks_before == 0 } {
+  utl::info FLW 982 "ECO: nothing to repair, 6_1_fill.odb is the routed database"
   return
 }
 
@@ -81,6 +135,81 @@ global_route -start_incremental
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# A buffer on each unbuffered scan port, beside its pin. On an input it
+# drives all the port's loads, on an output the port alone.
+set buffer_master [[ord::get_db] findMaster $::eco_port_buffer]
+foreach bterm [eco_unbuffered_scan_ports $block] {
+  set name [regsub -all {[][]} [$bterm getName] _]
+  set port_net [$bterm getNet]
+  set inner_net [odb::dbNet_create $block eco_${name}net]
+  set buffer [odb::dbInst_create $block $buffer_master eco_${name}buf]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  $buffer setPlacementStatus PLACED
+  if { [$bterm getIoType] == "INPUT" } {
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $port_net
+  }
+  utl::info FLW 985 "ECO: [$bterm getName] buffered by [$buffer getName]"
+}
+
+# Clock slew. A macro clock pin hung on a register leaf net stretches that
+# net to the macro: it gets a buffer of its own beside the pin. A leaf
+# buffer whose registers are still over the limit is upsized two steps.
+set clock_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx11 BUFx12 BUFx12f BUFx13 BUFx16f BUFx24}
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+foreach pin [eco_slow_clock_pins $::env(ECO_CLOCK_SLEW)] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if { ![[[$iterm getInst] getMaster] isBlock] } {
+    continue
+  }
+  set box [$iterm getBBox]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets -of_objects $pin] \
+    -load_pins [list $pin] -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count \
+    -location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+  utl::info FLW 986 "ECO: [get_full_name $pin] on its own clock buffer eco_clkbuf_$count"
+  incr count
+}
+set upsized [dict create]
+foreach pin [eco_slow_clock_pins $::env(ECO_CLOCK_SLEW)] {
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+  set inst [get_cells -of_objects $driver]
+  set name [get_full_name $inst]
+  if { [dict exists $upsized $name] } {
+    continue
+  }
+  dict set upsized $name 1
+  set master [get_property $inst ref_name]
+  if { ![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> size vt] } {
+    utl::warn FLW 987 "ECO: clock driver $name ($master) is not a buffer, left as it is"
+    continue
+  }
+  set step [lsearch $clock_sizes $size]
+  if { $step >= 0 && $step < [llength $clock_sizes] - 1 } {
+    set bigger [lindex $clock_sizes [expr { min($step + 2, [llength $clock_sizes] - 1) }]]$vt
+    replace_cell $inst $bigger
+    utl::info FLW 988 "ECO: clock driver $name from $master to $bigger"
+  }
+}
+global_connect
+
+# Slew and capacitance with the routed wires, then the margins. The
+# repaired nets are estimated, not extracted, so the slew limit is kept
+# with a margin.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
   -verbose
 repair_timing -hold -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
@@ -149,7 +278,7 @@ check_placement -verbose
 eco_extract
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_after  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 984 "ECO end: setup WNS [format %.2f $setup_after] ps, hold WNS [format %.2f $hold_after] ps"
+utl::info FLW 984 "ECO end: setup WNS [format %.2f $setup_after] ps, hold WNS [format %.2f $hold_after] ps, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations, [llength [eco_unbuffered_scan_ports $block]] unbuffered scan ports, [llength [eco_slow_clock_pins $::env(ECO_CLOCK_SLEW)]] clock pins over $::env(ECO_CLOCK_SLEW) ps"
 report_tns
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
