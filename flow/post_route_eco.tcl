@@ -172,8 +172,8 @@ set clock_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx11 BUFx1
 set dbu [$block getDbUnitsPerMicron]
 set count 0
 foreach pin [eco_slow_clock_pins $::env(ECO_CLOCK_SLEW)] {
-  set iterm [$block findITerm [get_full_name $pin]]
-  if { ![[[$iterm getInst] getMaster] isBlock] } {
+  set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+  if { $iterm == "NULL" || ![[[$iterm getInst] getMaster] isBlock] } {
     continue
   }
   set box [$iterm getBBox]
