@@ -98,8 +98,10 @@ power-sources: floorplan
 signoff: final
 	python3 flow/power_sources.py $(RESULTS)/bump_map.txt build/power_sources.toml
 	cmp build/power_sources.toml signoff/rovuma_rast.power.toml
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/rovuma_rast
-	$(MAKE) --no-print-directory checks-final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/rovuma_rast || status=1; \
+	$(MAKE) --no-print-directory -k checks-final || status=1; \
+	exit $$status
 
 include checks/checks.mk
 

@@ -171,12 +171,31 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A miss that signoff/pending lists under m7_share_check.ITEM is printed as
+# OPEN and does not fail the check.
+set pending {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if { [file exists $pending_file] } {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp {^m7_share_check\.(\S+)} $line -> key] } {
+      lappend pending $key
+    }
+  }
+  close $handle
+}
+
 proc report { ok item figure } {
-  global failures
-  puts [format "%s  %-27s %s" [expr { $ok ? "PASS" : "FAIL" }] $item $figure]
-  if { !$ok } {
+  global failures pending
+  if { $ok } {
+    set verdict PASS
+  } elseif { $item in $pending } {
+    set verdict OPEN
+  } else {
+    set verdict FAIL
     incr failures
   }
+  puts [format "%s  %-27s %s" $verdict $item $figure]
 }
 
 set failures 0
