@@ -124,6 +124,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # database, and its hook repairs what misses these margins (ps) with the
 # routed wires extracted.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/post_route_eco.tcl
+# ECO_REPAIR = 0 only reports what misses: the repair's routing step is
+# not yet sound (run 08).
+export ECO_REPAIR            = 0
 export ECO_SETUP_MARGIN      = 5
 export ECO_HOLD_MARGIN       = 10
 export ECO_PORT_BUFFER       = BUFx2_ASAP7_75t_R

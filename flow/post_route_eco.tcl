@@ -95,6 +95,15 @@ if { $setup_before >= $::eco_setup_margin && $hold_before >= $::eco_hold_margin
   return
 }
 
+# The repair below is off unless ECO_REPAIR is 1. In run 08 its detailed
+# routing left 1.46 million markers a fifth of the way into its first pass,
+# where a full route has some 20,000, and it was stopped; the routing step
+# is to be mended before the repair is turned on again.
+if { $::env(ECO_REPAIR) != 1 } {
+  utl::warn FLW 989 "ECO: repair is off (ECO_REPAIR = $::env(ECO_REPAIR)), 6_1_fill.odb is the routed database with the misses above"
+  return
+}
+
 # -----------------------------------------------------------------------------
 # Record every instance and every net's pins before the repair
 # -----------------------------------------------------------------------------
