@@ -96,7 +96,7 @@ if { $setup_before >= $::eco_setup_margin && $hold_before >= $::eco_hold_margin
 }
 
 # The repair below is off unless ECO_REPAIR is 1. In run 08 its detailed
-# routing left 1.46 million markers a fifth of the way into its first pass,
+# routing left 1.46 million markers 80% into its first pass,
 # where a full route has some 20,000, and it was stopped; the routing step
 # is to be mended before the repair is turned on again.
 if { $::env(ECO_REPAIR) != 1 } {
