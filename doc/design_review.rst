@@ -75,7 +75,7 @@ exists and passes. Bench runs are named by their plusargs (``test=NAME``).
      - Gate enable forced high during reset, and reset lasts at least four
        cycles.
      - signoff gatesim (random and all-ones starts), ``test=reset_core``
-     - open (reset_core passes; gatesim passes every run on the synthesized netlist from three random starts and all ones; the final netlist is not yet built)
+     - closed (run 08: signoff gatesim passes 24 of 24 items, every run on the synthesized and the final netlist, from three random starts and all ones)
    * - DR-7
      - A reset of one domain alone replays the last register write or
        invents a write of zero.
@@ -106,7 +106,9 @@ exists and passes. Bench runs are named by their plusargs (``test=NAME``).
      - Each rail on its own full 40 um grid, offset 20 um, with feed points
        on the M9 straps under each pad.
      - signoff ``power`` and ``ir`` after the first routed layout
-     - open (no routed layout)
+     - open (run 08: VDD drops 13.4% at the FIFO macros; VSS not computed,
+       since the leftmost VSS bump column has no M9 strap; see the pending
+       list)
    * - DR-11
      - A wide M7 obstruction or strap blocks the reserved tracks by the
        0.072 um spacing rule, so the top level gets no M7.
@@ -114,7 +116,8 @@ exists and passes. Bench runs are named by their plusargs (``test=NAME``).
      - Every block M7 shape is 0.032 um on a block track, and the
        abstract's obstructions are 0.032 um strips.
      - M7 share check on the routed layout
-     - open (no routed layout)
+     - open (run 08: no shape on a reserved track, every shape 0.032 um
+       wide; 188 shapes of the VDDA stack are off the block tracks)
    * - DR-12
      - The east third holds lanes and drain at 63% after synthesis and up
        to 87% after scan and repair, while the west third is under 20%.
@@ -198,7 +201,7 @@ outcome on the design as it stands.
      - Two ordinary flip-flops after the synchronizer drive both the port
        gates and the internal reset, so ports close on a clock edge.
      - bench assertions in ``test=reset_core``, signoff ``crossings``
-     - open (port assertions pass, signoff crossings not run)
+     - closed (port assertions pass; signoff crossings passes 7 of 7 items on the final netlist, run 08)
    * - R2-6
      - After a core reset in the middle of a tile, the outcome for the
        rest of that tile is not defined.

@@ -3,9 +3,8 @@
 # =============================================================================
 
 # Usage: $PYTHON_EXE flow/gds_png.py GDS LYP OUT.png [WIDTH]
-# Draws the top cell with the platform's layer properties, cells shown to
-# their boundary only, so that the picture shows macros, routing and the
-# power grid.
+# Draws the top cell's M4 to M9 with the platform's layer properties, so
+# that the picture shows the routing above the cells and the power grid.
 
 import sys
 
@@ -20,11 +19,20 @@ def main(argv):
     width = int(argv[4]) if len(argv) == 5 else 900
 
     view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
+    view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     view.load_layout(gds_path, True)
     view.load_layer_props(lyp_path)
+    # Only M4 to M9 (GDS layers 40 to 90) are drawn: the lower layers of
+    # 90,000 cells hide everything else at this size.
+    shown = {40, 50, 60, 70, 80, 90}
+    layers = view.begin_layers()
+    while not layers.at_end():
+        props = layers.current().dup()
+        props.visible = props.source_layer in shown
+        view.set_layer_properties(layers, props)
+        layers.next()
     layout = view.cellview(0).layout()
     top = max(layout.top_cells(), key=lambda cell: cell.dbbox().area())
     view.active_cellview().cell = top

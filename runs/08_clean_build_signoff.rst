@@ -12,8 +12,12 @@ folder, eight threads a stage. It was stopped twice after routing, each
 time to take a fix of the fill stage's ECO hook; the clone was then
 brought to the fixing commit with ``git pull`` and ``make signoff`` was
 started again, which redid only the stages whose inputs had changed (the
-fill stage and those after it). The commits are 1b7c749 (first pass),
-3576e2a and 46b28fe (ECO), and the last ECO commit named in section 3.
+fill stage and those after it). Synthesis to detailed routing ran at
+commit 4da2482, whose flow inputs later commits left unchanged up to the
+fill stage; the first sign-off pass ran at 3576e2a, the ECO attempts at
+46b28fe and its successor, and the final pass (section 5) at 7a5873a,
+with the ECO's repair off. The final pass's fill-stage database has the
+first pass's hash (10f81fe2...), so both passes judged the same layout.
 
 1. Reproduction
 ===============
@@ -120,3 +124,36 @@ every corner (+13.5 ps at the fast corner). The causes:
 The flow's own extraction in the fill stage agreed with these counts
 (637 slew violations at the fast corner, hold -82.4 ps, 18 unbuffered scan
 ports), so the fill stage's hook was extended into the ECO of section 4.
+
+4. ECO attempt on the routed database
+=====================================
+
+The fill stage's hook (``flow/post_route_eco.tcl``) was extended to buffer
+the scan ports, give the scan inputs the shift mode's hold budget, put the
+slow macro clock pins on buffers of their own, upsize slow clock leaf
+drivers, repair slew with a 20% margin, repair setup and hold, legalize,
+and route again only the nets whose pins changed or moved. A dry run of
+an earlier version (no clock step, no slew margin), stopped before
+routing in a scratch clone, gave hold +11.0 ps and 37 pins over the slew
+limit (from 637) in the flow's timer, with placement estimates on the
+repaired nets. In the clean clone, the first try stopped on a name lookup
+(fixed by the next commit); the second try's repair:
+
+.. code-block:: text
+
+    [INFO FLW-0981] ECO start: setup WNS 15.68 ps, hold WNS -82.42 ps,
+        637 slew and 0 capacitance violations, 18 unbuffered scan ports,
+        29 clock pins over 70 ps
+    [INFO FLW-0988] ECO: clock driver clkbuf_leaf_46_... from BUFx12_ASAP7_75t_L to BUFx13_ASAP7_75t_L
+    [INFO RSZ-0038] Inserted 69 buffers in 68 nets.
+    [INFO RSZ-0032] Inserted 37 hold buffers.
+    [INFO FLW-0983] ECO: 1115 nets touched, 988 wires destroyed
+        Completing 80% with 1457029 violations.
+
+Detailed routing of the touched nets reported 1.46 million markers 80%
+into its first pass, against 21,325 after the whole first pass of the full
+route, and it was stopped. The cause is not traced; one candidate is that
+the nets left routed have no global-routing guides in the session that
+loaded the routed database. The hook's repair is now off by default
+(``ECO_REPAIR = 0``), and it only reports what misses. The misses above
+stay open in ``signoff/pending``.

@@ -9,36 +9,47 @@ finished tiles as 128-bit RGBA8 beats. It is one flat ASAP7 block with 18
 kit SRAMs and a black-box droop sensor, built for 1,066 MHz at the slow
 corner (SS, 0.63 V, 100 C).
 
-![Placed layout](runs/layout.png)
+![Routed layout, M4 to M9](runs/layout.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the
-flow through placement, clock tree and global route are done, and the
-function checks pass (lock, design, bench, coverage, mutants). Detailed
-routing, GDS and the full sign-off run are open; the first detailed
-routing pass left 23,708 violations, mostly on M2 (run 05). The open
-items are listed in `signoff/pending` and in the runs table.
+The design is **not signed off**. Run 08 built it with `make signoff` from a
+clean clone: synthesis, floorplan, scan, clock trees, routing to 0
+violations, GDS, and the full `signoff run` in both modes (func and shift)
+at the slow, typical and fast corners. Setup is met in both modes at every
+corner and functional hold is met. The misses are IR drop on VDD and VSS,
+slew at scan-enable pins, shift-mode hold at the scan inputs, clock slew at
+two register clock pins, unbuffered scan ports, and the VDDA stack's
+off-track M7 shapes. Each stands in `signoff/pending` or in the runs table
+with its figure and cause (record `runs/08_clean_build_signoff.rst`).
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. Sign-off figures come from `signoff run` with the groups named;
-layout figures come from the numbered runs in `runs/runs.rst`.
+figures. Sign-off figures come from `signoff run`; layout figures come from
+the numbered runs in `runs/runs.rst`. Run 08 is the clean rebuild at the
+RTL of commit 91b79cc.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, setup | 938 ps at SS, 5% OCV, 28 ps uncertainty | WNS +21.1 ps after placement (ideal clocks), -8.3 ps on one endpoint after global route | runs 03 and 05 |
-| Blend rate | at least 90% of `LANES` blends per cycle | 98% (`FIGURE blend_rate_pct`) | signoff bench, workload run, commit 83731e7 |
-| Alarm to closed lane gates | at most 4 cycles | 2 cycles (`FIGURE alarm_latency_cycles`) | signoff bench, alarm run, commit 83731e7 |
-| Outline | 1.3 : 1, 52% starting utilization | core 201.7 x 155.5 um (1.297 : 1), 52.0% | run 03, flow/core_size.tcl |
-| SLVT share | at most 28% of cells | 12.0% | run 03 |
-| Size | about 50,000 cells, 100,000 at most | 77,833 at synthesis, 86,287 placed | runs 01 and 03 |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff mutants, commit 23c1102 |
-| Coverage | 90% of lines and branches | passed | signoff coverage, commit 23c1102 |
-| Gate-level simulation | every run, random and all-ones starts | 12 of 12 runs pass on the synthesized netlist; final netlist not built yet | signoff gatesim, run 05 netlist |
+| Clock, setup | 938 ps at SS, 5% OCV, 28 ps uncertainty | WNS +15.7 ps at SS, +168 ps at TT, +230 ps at FF (func); TNS 0 | signoff slack, run 08 |
+| Hold, func | not negative at every corner | +34.0 ps at SS, +24.0 ps at TT, +13.5 ps at FF | signoff slack, run 08 |
+| Hold, shift | not negative at every corner | -80.5 ps at SS, -61.4 at TT, -47.8 at FF, 8 endpoints from `scan_in` (open) | signoff slack, run 08 |
+| Blend rate | at least 90% of `LANES` blends per cycle | 98% (`FIGURE blend_rate_pct`) | signoff bench, run 08 |
+| Alarm to closed lane gates | at most 4 cycles | 2 cycles (`FIGURE alarm_latency_cycles`) | signoff bench, run 08 |
+| Outline | 1.3 : 1, 52% starting utilization | die 202.9 x 156.6 um (31,779 um2), core 200.1 x 154.4 um, 52.1% at placement | floorplan check, run 08 |
+| SLVT share | at most 28% of cells | 9.1% (8,321 of 90,996 cells) | SLVT share check, run 08 |
+| Size | about 50,000 cells, 100,000 at most | 79,898 at synthesis, 90,996 routed | runs 05 and 08 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff mutants, run 08 |
+| Coverage | 90% of lines and branches | passed | signoff coverage, run 08 |
+| Gate-level simulation | every run, random and all-ones starts | 24 of 24 items pass on the synthesized and final netlists | signoff gatesim, run 08 |
 | Leader-pixel test | no missed contributor | 0 missed of 219,616 leader pixels | `python3 -m model.sweep_leader` |
-| Static IR drop | at most 2% on VDD, VSS, VDDA | not run: no routed layout yet | |
-| Sensor keep-out, M7 share, quiet rail | empty, one track in three free, separate | not run on the real design: no routed layout yet | |
-| Scan chains | nine, at most 1,200 flops each | nine, eight of 1,271 to 1,272 flops | open in `signoff/pending` |
+| Static IR drop | at most 2% on VDD, VSS, VDDA | VDD 13.4% (93.9 mV), VSS not computed (feed points off the grid), VDDA 0.3% (2.1 mV) (open) | signoff ir, run 08 |
+| Electrical | Liberty's slew and capacitance limits, buffered ports | 637 scan-enable pins over 320 ps at FF, 18 unbuffered scan ports (open) | signoff electrical, run 08 |
+| Clock slew | 60 ps at TT | 66.3 ps at two register clock pins (open) | signoff clocks, run 08 |
+| Sensor keep-out | no cell within 2 um, no block routing below M5 over it | 0 cells, 0 nets | keep-out check, run 08 |
+| M7 share | one track in three free | no shape on a reserved track, 9.8% of block tracks used; 188 VDDA shapes off-track (open) | M7 share check, run 08 |
+| Quiet rail | VDDA apart from VDD and VSS, own bump | 0 shapes touching, 1 VDDA pin on M9 | quiet-rail check, run 08 |
+| DRC, LVS, routing | no marker | pass (DRC on 68 of 336 windows) | signoff drc, lvs, routing, run 08 |
+| Scan chains | nine, at most 1,200 flops each | nine, eight of 1,271 to 1,272 flops (open) | floorplan check, `signoff/pending` |
 
 ## Layout of the repository
 
@@ -76,3 +87,25 @@ about 25 minutes on this machine (the layout part took 21.6 minutes
 alone, mostly synthesis). The CI placement leaves out the timing-driven
 passes, so its slack is not the design's; the full flow is `make route`,
 `make final` and `make signoff`.
+
+`make signoff` builds every result from a clean checkout (synthesis to GDS,
+about three hours at eight threads, half of it in detailed routing), checks
+that the sign-off feed points equal the flow's bump map, runs `signoff run
+signoff/rovuma_rast.toml` into `build/signoff/rovuma_rast`, and then the
+project's own checks of the routed layout (`make checks-final`: sensor
+keep-out, M7 share, quiet rail, SLVT share, scan shift through every
+chain). `make checks-bad` shows each own check failing on a spoiled copy.
+The fill stage's hook (`flow/post_route_eco.tcl`) extracts the routed
+wires and reports what misses; its repair is off (`ECO_REPAIR = 0`),
+since its routing step left 1.46 million markers in run 08.
+
+## RTL freeze
+
+The RTL is frozen at commit 91b79cc: every file under `rtl/` is as that
+commit left it. The first full pass through clock tree, routing and
+sign-off (run 08) called for no RTL change: its misses lie in the layout
+and the flow, and the structure and crossings checks passed once the
+unread opacity bits, the inserted scan and the crossings were listed in
+the sign-off configuration. A later RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit message.
