@@ -157,3 +157,45 @@ the nets left routed have no global-routing guides in the session that
 loaded the routed database. The hook's repair is now off by default
 (``ECO_REPAIR = 0``), and it only reports what misses. The misses above
 stay open in ``signoff/pending``.
+
+5. Final sign-off pass
+======================
+
+``make signoff`` at commit 7a5873a redid the fill stage (report only, the
+same database hash as the first pass), the final report, the GDS and the
+full ``signoff run``, which took 29 minutes (the ``rtl`` check alone 1,756
+s). Its verdict and figures (the whole printout is in
+``excerpts/08_final_signoff.txt``, the worst paths per mode and corner in
+``excerpts/08_worst_paths.txt``):
+
+.. code-block:: text
+
+    SIGNOFF FAIL rovuma_rast (not signed off): 23 passed; failed: slack,
+      clocks, electrical, record; open: ir; not applicable: lock, frozen,
+      antenna, rebuilt, levels, faults
+    figures: bench_blend_rate_pct=98 bench_alarm_latency_cycles=2
+      synth_cells=79898 die_area_um2=31779 core_area_um2=30907
+      cell_area_um2=11653 wire_length_um=3.8042e+05 power_mw=172.98
+      period_ns=0.938 setup_slack_ns=0.015681 hold_slack_ns=-0.080515
+
+The checks that passed are those of the first pass, and ``rtl`` (6 of 6
+items: the final netlist matches the RTL with ``scan_en`` held at 0),
+``goals`` (blend rate 98%, alarm latency 2 cycles). ``lock`` is not
+applicable in the clone, which has no specification lock beside it; in
+the project's own tree ``signoff lock`` passes. ``record`` failed because
+no figures had been recorded yet (``runs/signoff.csv``); a recording run
+was started after it. The misses of the first pass stand unchanged, each
+listed in ``signoff/pending`` with its figure.
+
+=====================  ==========  ==========  ==========
+Slack (ps)             SS          TT          FF
+=====================  ==========  ==========  ==========
+func setup             +15.7       +168.0      +229.9
+func hold              +34.0       +24.0       +13.5
+shift setup            +391.4      +564.4      +660.0
+shift hold             -80.5       -61.4       -47.8
+=====================  ==========  ==========  ==========
+
+Static IR drop, at 172 mW (the workload at the typical corner, 0.7 V):
+VDD 93.9 mV worst (13.4%), 18.5 mV average; VSS not computed (feed points
+off the grid); VDDA 2.1 mV worst (0.3%).

@@ -14,8 +14,10 @@ corner (SS, 0.63 V, 100 C).
 The design is **not signed off**. Run 08 built it with `make signoff` from a
 clean clone: synthesis, floorplan, scan, clock trees, routing to 0
 violations, GDS, and the full `signoff run` in both modes (func and shift)
-at the slow, typical and fast corners. Setup is met in both modes at every
-corner and functional hold is met. The misses are IR drop on VDD and VSS,
+at the slow, typical and fast corners. The verdict was SIGNOFF FAIL with
+23 checks passed (among them equivalence, RTL match, gate-level
+simulation, crossings, DRC, LVS and routing); setup is met in both modes
+at every corner and functional hold is met. The misses are IR drop on VDD and VSS,
 slew at scan-enable pins, shift-mode hold at the scan inputs, clock slew at
 two register clock pins, unbuffered scan ports, and the VDDA stack's
 off-track M7 shapes. Each stands in `signoff/pending` or in the runs table
