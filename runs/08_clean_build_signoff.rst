@@ -199,3 +199,14 @@ shift hold             -80.5       -61.4       -47.8
 Static IR drop, at 172 mW (the workload at the typical corner, 0.7 V):
 VDD 93.9 mV worst (13.4%), 18.5 mV average; VSS not computed (feed points
 off the grid); VDDA 2.1 mV worst (0.3%).
+
+The project's own checks then ran on the final database
+(``excerpts/08_own_checks.txt``): sensor keep-out (0 cells within 2 um, 0
+nets below M5 over the sensor), M7 share (no shape on a reserved track,
+every shape 0.032 um wide, 9.8% of the block tracks used; 188 VDDA shapes
+off-track, listed as open), quiet rail (no VDD or VSS shape touches VDDA,
+one VDDA pin on M9), SLVT share (9.1%, 8,321 of 90,996 cells) and the scan
+shift simulation (all nine chains flushed with 0 wrong bits, 1,336 cycles
+in 126 s). ``make checks-bad`` had shown each of them failing on its
+spoiled copy of the first pass's database.
+

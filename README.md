@@ -51,6 +51,7 @@ RTL of commit 91b79cc.
 | M7 share | one track in three free | no shape on a reserved track, 9.8% of block tracks used; 188 VDDA shapes off-track (open) | M7 share check, run 08 |
 | Quiet rail | VDDA apart from VDD and VSS, own bump | 0 shapes touching, 1 VDDA pin on M9 | quiet-rail check, run 08 |
 | DRC, LVS, routing | no marker | pass (DRC on 68 of 336 windows) | signoff drc, lvs, routing, run 08 |
+| Scan shift | every chain shifts | nine chains flushed through the final netlist, 0 wrong bits | scan shift check, run 08 |
 | Scan chains | nine, at most 1,200 flops each | nine, eight of 1,271 to 1,272 flops (open) | floorplan check, `signoff/pending` |
 
 ## Layout of the repository
