@@ -183,8 +183,10 @@ items: the final netlist matches the RTL with ``scan_en`` held at 0),
 ``goals`` (blend rate 98%, alarm latency 2 cycles). ``lock`` is not
 applicable in the clone, which has no specification lock beside it; in
 the project's own tree ``signoff lock`` passes. ``record`` failed because
-no figures had been recorded yet (``runs/signoff.csv``); a recording run
-was started after it. The misses of the first pass stand unchanged, each
+no figures had been recorded yet (``runs/signoff.csv``). A recording run
+(``signoff run --record``, same layout) followed, with the same verdict
+for every other check, and wrote the 16 figures of ``runs/signoff.csv``,
+which later runs are compared with. The misses of the first pass stand unchanged, each
 listed in ``signoff/pending`` with its figure.
 
 =====================  ==========  ==========  ==========
