@@ -79,14 +79,15 @@ In tile coordinates the beat covers pixels x = 8 (s mod 2) + 4 (m mod 2)
 ============
 
 The registers are 32 bits wide at the byte addresses below. An access to
-any other address, to an address that is not a multiple of four, or a write
-to a read-only register ends with ``apb_pslverr`` high, changes nothing
-and reads 0. Registers of the core domain answer with ``apb_pslverr`` high
-and read 0 while the APB side sees the core in reset. A core-domain transfer
-that is waiting on the core when the core reset begins ends the same way,
-unless the core had already taken it, in which case it completes normally.
-A read returns the value at the moment the core takes the request. A
-transfer may start in the cycle after the previous one ends.
+an address of 0x024 or above, to an address that is not a multiple of four,
+or a write to a read-only register ends with ``apb_pslverr`` high, changes
+nothing and reads 0. Registers of the core domain answer with
+``apb_pslverr`` high and read 0 while the APB side sees the core in reset.
+A core-domain transfer that is waiting on the core when the core reset
+begins ends the same way, unless the core had already taken it, in which
+case it completes normally. A read returns the value at the moment the
+core takes the request. A transfer may start in the cycle after the
+previous one ends.
 
 =========  ==================  ======  ======  ============  ================================================
 Address    Name                Domain  Access  Reset         Fields
@@ -100,6 +101,8 @@ Address    Name                Domain  Access  Reset         Fields
 0x014      ``TILE_COUNT``      core    RO      0x0000_0000   tiles whose last beat has left (wraps)
 0x018      ``BLEND_COUNT``     core    RO      0x0000_0000   blends over all lanes (wraps)
 0x01C      ``THROTTLE_COUNT``  core    RO      0x0000_0000   [15:0] throttle events (wraps)
+0x020      ``DROOP_PEAK``      core    RW      0x0000_0000   [5:0] highest droop code while the sensor is
+                                                             enabled, since reset or the last write
 =========  ==================  ======  ======  ============  ================================================
 
 Fields not listed read 0 and ignore writes. ``CONFIG`` bit 0 enables the
@@ -110,6 +113,17 @@ registers one cycle after they happen. ``STATUS.THROTTLE`` is high while
 the throttle holds the lanes, and ``pm_throttle_ack`` is high while the
 throttle is active and every lane clock is stopped. The blend counter counts the lane cycles
 actually spent, so it does not advance while the lanes are throttled.
+
+``DROOP_PEAK`` records the highest ``pm_droop_code`` value seen with the
+sensor enabled. In each ``clk`` cycle in which
+``CONFIG`` bit 0 is 1, a ``pm_droop_code`` value above ``DROOP_PEAK``
+replaces it at the next edge. A write loads bits 5:0 of the written data
+at the edge that ends the cycle in which the core takes the write. If
+``CONFIG`` bit 0 is 1 in that cycle and ``pm_droop_code`` is above the
+written value, the code is loaded instead, so the new interval starts with
+the write's own cycle. A write while ``CONFIG`` bit 0 is 0 loads the
+written value, which then holds until a higher code arrives with
+``CONFIG`` bit 0 at 1. A read does not change the register.
 
 Core-domain transfers wait on the core. With ``clk`` and ``pclk`` at their
 nominal periods, a core-domain transfer that ends without an error has at

@@ -31,23 +31,25 @@ of each unit, clocks and resets, the floorplan and the budgets.
 The data path runs from west to east. The unit table below gives each
 module and its macros.
 
-=====================  ==========================================  ==============================
-Module                 Function                                    Macros
-=====================  ==========================================  ==============================
-``rast_box``           skid buffer, sub-tile marking, log-opacity  writes F0/F1, I0/I1
-                       term, feature and index-list writes
-``rast_tile_buffer``   two banks of feature (F) and index (I)      2 x ``fakeram_256x128``,
-                       macros                                      2 x ``fakeram7_256x32``
-``rast_ctu``           list walk, feature fetch, rectangle test,   none
-                       mask merge, FIFO pushes, global stall
-``rast_minitile_fifo`` 32 x 138-bit FIFO, one per mini-tile        3 x ``fakeregfile_32x46`` each
-``rast_lane``          blend of one Gaussian into one pixel per    1 x ``fakeregfile_64x64`` each
-                       cycle, accumulator, lane clock gate
-``rast_drain``         RGBA8 conversion, output beats in order     none
-``rast_apb``           APB slave and register file                 none
-``rast_cdc``           four-phase handshake to the core domain     none
-``rast_droop``         sensor control and capture, throttle        ``droop_sensor`` (``u_sensor``)
-=====================  ==========================================  ==============================
+======================  ==========================================  ==============================
+Module                  Function                                    Macros
+======================  ==========================================  ==============================
+``rast_box``            skid buffer, sub-tile marking, log-opacity  writes F0/F1, I0/I1
+                        term, feature and index-list writes
+``rast_tile_buffer``    two banks of feature (F) and index (I)      2 x ``fakeram_256x128``,
+                        macros                                      2 x ``fakeram7_256x32``
+``rast_ctu``            list walk, feature fetch, rectangle test,   none
+                        mask merge, FIFO pushes, global stall
+``rast_minitile_fifo``  32 x 138-bit FIFO, one per mini-tile        3 x ``fakeregfile_32x46`` each
+``rast_lane``           blend of one Gaussian into one pixel per    1 x ``fakeregfile_64x64`` each
+                        cycle, accumulator, lane clock gate
+``rast_drain``          RGBA8 conversion, output beats in order     none
+``rast_apb``            APB slave, address decode, APB-domain       none
+                        registers
+``rast_cdc``            four-phase handshake to the core domain     none
+``rast_regs``           core-domain registers and event counters    none
+``rast_droop``          sensor control and capture, throttle        ``droop_sensor`` (``u_sensor``)
+======================  ==========================================  ==============================
 
 ``LANES`` is 2 or 4. With two lanes, lane 0 serves mini-tiles 0 and 3 and
 lane 1 serves mini-tiles 1 and 2. With four lanes, lane m serves mini-tile m.
@@ -526,6 +528,18 @@ waits for acknowledge low before it requests again, and after its own reset
 the core ignores the request until it has seen it low. Neither reset alone
 can then replay or invent a write.
 
+The APB side decodes the word address from ``apb_paddr[5:2]``, and words 0
+to 8 are mapped. ``ID`` and ``SCRATCH`` (words 0 and 1) are answered in the
+APB domain, and every other mapped word crosses. The crossing carries the
+low three bits of the word address as the register index, so
+``DROOP_PEAK`` (word 8) crosses as index 0. No other core-domain register
+uses index 0, because ``ID`` never crosses.
+
+``DROOP_PEAK`` is the one functional change of release 1.1, made as an ECO
+on the layout of release 1.0. For that reason the index stays three bits
+wide and ``rast_cdc`` is unchanged, so the change is confined to the decode
+in ``rast_apb`` and the new register in ``rast_regs``.
+
 8.4 Droop sensor and throttle
 -----------------------------
 
@@ -542,6 +556,10 @@ low for ``THROTTLE_HOLD`` further cycles. The lanes reopen, and
 ``pm_throttle_ack`` falls, at edge ``THROTTLE_HOLD`` + 2 counted from the
 edge at which the sensor's alarm output falls. An alarm that returns
 during the hold reloads the counter.
+
+The sensor's code output is also registered once, and that register drives
+``pm_droop_code`` and feeds ``DROOP_PEAK`` in ``rast_regs``, whose update
+rule is given in the Rovuma-RAST Interface, Section 4.
 
 8.5 Scan
 --------

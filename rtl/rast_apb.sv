@@ -29,9 +29,10 @@ module rast_apb (
 );
 
   // Register map, word addresses
-  localparam logic [2:0]  WORD_ID             = 3'd0;
-  localparam logic [2:0]  WORD_SCRATCH        = 3'd1;
-  localparam logic [2:0]  WORD_TILE_COUNT     = 3'd5;
+  localparam logic [3:0]  WORD_ID             = 4'd0;
+  localparam logic [3:0]  WORD_SCRATCH        = 4'd1;
+  localparam logic [3:0]  WORD_TILE_COUNT     = 4'd5;
+  localparam logic [3:0]  WORD_DROOP_PEAK     = 4'd8;
   localparam logic [31:0] ID_VALUE            = 32'h5241_5354;
 
   typedef enum logic [1:0] {
@@ -50,7 +51,7 @@ module rast_apb (
   logic        pslverr_q;
   logic [31:0] prdata_q;
 
-  logic [2:0]  word;
+  logic [3:0]  word;
   logic        mapped;
   logic        read_only;
   logic        core_word;
@@ -61,9 +62,12 @@ module rast_apb (
   // Address decode
   // ---------------------------------------------------------------------------
 
-  assign word      = apb_paddr[4:2];
-  assign mapped    = (apb_paddr[11:5] == 7'd0) && (apb_paddr[1:0] == 2'd0);
-  assign read_only = (word == WORD_ID) || (word >= WORD_TILE_COUNT);
+  assign word      = apb_paddr[5:2];
+  assign mapped    = (apb_paddr[11:6] == 6'd0)
+                  && (apb_paddr[1:0] == 2'd0)
+                  && (word <= WORD_DROOP_PEAK);
+  assign read_only = (word == WORD_ID)
+                  || ((word >= WORD_TILE_COUNT) && (word < WORD_DROOP_PEAK));
   assign core_word = (word != WORD_ID) && (word != WORD_SCRATCH);
 
   // A transfer that this logic had already taken when an APB reset began is
@@ -84,7 +88,8 @@ module rast_apb (
                 || (apb_pwrite && read_only)
                 || (core_word && !cdc_core_ready);
 
-  assign cdc_index = word;
+  // DROOP_PEAK crosses as index 0, which ID never uses.
+  assign cdc_index = word[2:0];
   assign cdc_write = apb_pwrite;
   assign cdc_wdata = apb_pwdata;
 

@@ -24,6 +24,7 @@ module rast_regs #(
   input  logic [LANES-1:0] blend,
   input  logic             throttle,
   input  logic             throttle_start,
+  input  logic [5:0]       droop_code,
 
   // Configuration
   output logic             sensor_enable,
@@ -31,7 +32,8 @@ module rast_regs #(
   output logic [15:0]      throttle_hold
 );
 
-  // Register map, word addresses
+  // Register map, word addresses (DROOP_PEAK, word 8, crosses as index 0)
+  localparam logic [2:0] WORD_DROOP_PEAK     = 3'd0;
   localparam logic [2:0] WORD_CONFIG         = 3'd2;
   localparam logic [2:0] WORD_THROTTLE_HOLD  = 3'd3;
   localparam logic [2:0] WORD_STATUS         = 3'd4;
@@ -48,10 +50,13 @@ module rast_regs #(
   logic [31:0]      tile_count;
   logic [31:0]      blend_count;
   logic [15:0]      throttle_count;
+  logic [5:0]       droop_peak;
+  logic [5:0]       peak_base;
 
   logic             write_config;
   logic             write_hold;
   logic             clear_overflow;
+  logic             write_peak;
 
   // ---------------------------------------------------------------------------
   // Event capture
@@ -83,6 +88,7 @@ module rast_regs #(
   assign write_config   = access && write && (index == WORD_CONFIG);
   assign write_hold     = access && write && (index == WORD_THROTTLE_HOLD);
   assign clear_overflow = access && write && (index == WORD_STATUS) && wdata[0];
+  assign write_peak     = access && write && (index == WORD_DROOP_PEAK);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -108,6 +114,19 @@ module rast_regs #(
       overflow_flag <= 1'b1;
     end else if (clear_overflow) begin
       overflow_flag <= 1'b0;
+    end
+  end
+
+  // A higher code wins over a write in the same cycle, as for the overflow.
+  assign peak_base = write_peak ? wdata[5:0] : droop_peak;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      droop_peak <= 6'd0;
+    end else if (sensor_enable && (droop_code > peak_base)) begin
+      droop_peak <= droop_code;
+    end else begin
+      droop_peak <= peak_base;
     end
   end
 
@@ -138,6 +157,9 @@ module rast_regs #(
   always_comb begin
     rdata = 32'd0;
     case (index)
+      WORD_DROOP_PEAK: begin
+        rdata[5:0] = droop_peak;
+      end
       WORD_CONFIG: begin
         rdata[0]    = sensor_enable;
         rdata[13:8] = alarm_threshold;
