@@ -151,16 +151,7 @@ proc pin_x { name index } {
   return $index
 }
 
-# Chains over the limit are still stitched, so that the flow goes on and the
-# floorplan check reports the miss.
-set limit 1200
 set clock_chains 8
-if { [llength [dict get $flops clk]] > $clock_chains * $limit } {
-  utl::warn FLW 982 "[llength [dict get $flops clk]] clk flops exceed $clock_chains chains of $limit"
-}
-if { [llength [dict get $flops pclk]] > $limit } {
-  utl::warn FLW 983 "[llength [dict get $flops pclk]] pclk flops exceed one chain of $limit"
-}
 
 # Strips from west to east go to the clk chains in the order of their
 # scan_in pins along the south edge.
@@ -170,6 +161,20 @@ for { set index 0 } { $index < $clock_chains } { incr index } {
 }
 set pins [lsort -integer -index 1 $pins]
 set strips [split_even [lsort -integer -index 1 [dict get $flops clk]] $clock_chains]
+
+# Length rule of the clk chains (Specification, Section 8.5). Chains that
+# break it are still stitched, so that the flow goes on and the floorplan
+# check reports the miss. Chain 8 holds every pclk flop.
+set clock_flops [llength [dict get $flops clk]]
+set clock_limit [expr { ($clock_flops + $clock_chains - 1) / $clock_chains }]
+set lengths [lmap strip $strips { llength $strip }]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if { $longest > $clock_limit || $longest - $shortest > 1 } {
+  utl::warn FLW 982 "clk chains of $shortest to $longest flops, over ceil($clock_flops / $clock_chains) = $clock_limit\
+    or more than one flop apart"
+}
+
 set chains [dict create]
 foreach pin $pins strip $strips {
   dict set chains [lindex $pin 0] [snake $strip]

@@ -14,18 +14,24 @@ HANDOFF_TECH_LEF  = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_OPENROAD  = $(OPENROAD) -exit -no_init -no_splash -threads 2
 HANDOFF_STA       = sta -exit -no_init -no_splash -threads 2
 
-# The timing model is written without the 5% derates, which OpenSTA sets
-# aside while it writes one, so its slack is higher than the flat design's
-# by up to 5% of the paths it stands for. A port whose model slack is more
-# optimistic than this guard band, 5% of the 938 ps core period in ps,
-# fails the model check; the integration notes ask the top level to keep
-# it on the block's boundary paths.
-HANDOFF_GUARD = 47
+# Bound of the model check at every port, setup and hold, in ps: the
+# models' slack may exceed the flat design's by HANDOFF_MODEL_ABOVE and
+# fall short of it by HANDOFF_MODEL_BELOW.
+HANDOFF_MODEL_ABOVE = 2
+HANDOFF_MODEL_BELOW = 10
+
+# Pessimism in ps on every check and clock-to-output delay of the models.
+# The top level times its driver into the whole capacitance of a pin as
+# one lumped load, and flat timing drives the routed pin net with its
+# resistance. On the long clock and input nets of the release 1.0 layout
+# that left the models up to 3.1 ps optimistic at the slow corner.
+HANDOFF_MODEL_MARGIN = 4
 
 FINAL_ODB = $(RESULTS)/6_final.odb
 
 HANDOFF_VIEWS := rovuma_rast.gds rovuma_rast.lef rovuma_rast.v rovuma_rast_pg.v
-HANDOFF_VIEWS += $(foreach corner,$(HANDOFF_CORNERS),rovuma_rast_$(corner).lib rovuma_rast_$(corner).spef)
+HANDOFF_VIEWS += $(foreach corner,$(HANDOFF_CORNERS),rovuma_rast_$(corner)_late.lib rovuma_rast_$(corner)_early.lib)
+HANDOFF_VIEWS += $(foreach corner,$(HANDOFF_CORNERS),rovuma_rast_$(corner).spef)
 HANDOFF_VIEWS += $(foreach mode,$(HANDOFF_MODES),rovuma_rast_$(mode).sdc)
 HANDOFF_VIEWS += sensor/droop_sensor.lef $(foreach corner,$(HANDOFF_CORNERS),sensor/droop_sensor_$(corner).lib)
 HANDOFF_VIEWS += sensor/droop_sensor_model.sv sensor/rast_sensor_pkg.sv sensor/droop_sensor_blackbox.sv
@@ -115,8 +121,8 @@ $(HANDOFF)/reports/m7_share_abstract.txt: $(HANDOFF)/rovuma_rast.lef checks/m7_a
 
 # Succeeds only when each check fails on its spoiled copy: an abstract with
 # one M7 strip moved onto the reserved track beside it, a functional SDC
-# whose west edge budget is 10 ps larger, and a slow model whose first
-# setup check is 100 ps shorter.
+# whose west edge budget is 10 ps larger, and a slow late model whose first
+# setup check is 100 ps shorter at every table index.
 handoff-bad: $(HANDOFF)/rovuma_rast.lef $(HANDOFF)/reports/sdc_check_func.txt $(HANDOFF)/reports/model_vs_flat.txt \
     | $(HANDOFF)/bad
 	awk '/^  OBS/ { obstruction = 1 } \
@@ -134,15 +140,22 @@ handoff-bad: $(HANDOFF)/rovuma_rast.lef $(HANDOFF)/reports/sdc_check_func.txt $(
 	  SPEF=$(HANDOFF)/rovuma_rast_ss.spef REPORT=$(HANDOFF)/bad/sdc_check_func.txt \
 	  $(HANDOFF_OPENROAD) flow/handoff/sdc_check.tcl >$(HANDOFF)/bad/sdc_check_func.log
 	cat $(HANDOFF)/bad/sdc_check_func.txt
-	awk '/setup_rising/ { setup = 1 } \
-	  setup && !done && /values\(/ { match($$0, /-?[0-9.]+/); \
-	    value = substr($$0, RSTART, RLENGTH); sub(value, sprintf("%.5f", value - 100)); count++ } \
-	  count == 2 { done = 1 } \
-	  { print }' $(HANDOFF)/rovuma_rast_ss.lib >$(HANDOFF)/bad/rovuma_rast_ss.lib
-	! CORNER=ss LIB=$(HANDOFF)/bad/rovuma_rast_ss.lib WORK=$(HANDOFF_WORK) TABLE=$(HANDOFF)/bad/model_vs_flat_ss.tsv \
-	  GUARD=$(HANDOFF_GUARD) $(HANDOFF_STA) flow/handoff/model_check.tcl \
+	awk 'setup && /_constraint \(constraint\)/ { \
+	    line = $$0; text = ""; \
+	    while (match(line, /-?[0-9]+\.[0-9]+/)) { \
+	      text = text substr(line, 1, RSTART - 1) sprintf("%.3f", substr(line, RSTART, RLENGTH) - 100); \
+	      line = substr(line, RSTART + RLENGTH) } \
+	    $$0 = text line } \
+	  setup && /^ *}$$/ { setup = 0; done = 1 } \
+	  /timing_type : setup_rising;/ && !done { setup = 1 } \
+	  { print }' $(HANDOFF)/rovuma_rast_ss_late.lib >$(HANDOFF)/bad/rovuma_rast_ss_late.lib
+	! cmp -s $(HANDOFF)/rovuma_rast_ss_late.lib $(HANDOFF)/bad/rovuma_rast_ss_late.lib
+	! CORNER=ss LATE_LIB=$(HANDOFF)/bad/rovuma_rast_ss_late.lib EARLY_LIB=$(HANDOFF)/rovuma_rast_ss_early.lib \
+	  WORK=$(HANDOFF_WORK) TABLE=$(HANDOFF)/bad/model_vs_flat_ss.tsv \
+	  ABOVE=$(HANDOFF_MODEL_ABOVE) BELOW=$(HANDOFF_MODEL_BELOW) $(HANDOFF_STA) flow/handoff/model_check.tcl \
 	  >$(HANDOFF)/bad/model_check_ss.log
 	cat $(HANDOFF)/bad/model_vs_flat_ss.tsv
+	grep -q FAIL $(HANDOFF)/bad/model_vs_flat_ss.tsv
 
 # -----------------------------------------------------------------------------
 # Constraints
@@ -169,31 +182,34 @@ $(HANDOFF)/reports/sdc_check_%.txt: $(HANDOFF)/rovuma_rast_%.sdc $(HANDOFF_WORK)
 	  >$(HANDOFF_WORK)/sdc_check_$*.log; status=$$?; cat $@.part; test $$status = 0 && mv $@.part $@,$@)
 
 # -----------------------------------------------------------------------------
-# Timing model, one corner a session
+# Timing models, one corner a session
 # -----------------------------------------------------------------------------
 
 # The session also times the flat design, writes the model check's wrapper
 # and reports the clock latency at the port registers.
-$(HANDOFF)/rovuma_rast_%.lib $(HANDOFF)/reports/clock_latency_%.txt $(HANDOFF_WORK)/flat_%.tsv: \
-    $(HANDOFF)/rovuma_rast_func.sdc $(HANDOFF)/rovuma_rast_%.spef \
+$(HANDOFF)/rovuma_rast_%_late.lib $(HANDOFF)/rovuma_rast_%_early.lib $(HANDOFF)/reports/clock_latency_%.txt \
+    $(HANDOFF_WORK)/flat_%.tsv: $(HANDOFF)/rovuma_rast_func.sdc $(HANDOFF)/rovuma_rast_%.spef \
     $(FINAL_ODB) flow/handoff/timing_model.tcl flow/handoff/clock_latency.tcl \
     flow/handoff/port_groups.tcl flow/handoff/load_corner.tcl $(HANDOFF_DIRECTORIES)
 	$(call handoff_run,CORNER=$* ODB=$(FINAL_ODB) SPEF=$(HANDOFF)/rovuma_rast_$*.spef \
-	  SDC=$(HANDOFF)/rovuma_rast_func.sdc LIB=$(HANDOFF)/rovuma_rast_$*.lib \
-	  LATENCY_REPORT=$(HANDOFF)/reports/clock_latency_$*.txt WORK=$(HANDOFF_WORK) \
-	  $(HANDOFF_OPENROAD) flow/handoff/timing_model.tcl >$(HANDOFF_WORK)/timing_model_$*.log,$(HANDOFF)/rovuma_rast_$*.lib $(HANDOFF)/reports/clock_latency_$*.txt)
+	  SDC=$(HANDOFF)/rovuma_rast_func.sdc LATE_LIB=$(HANDOFF)/rovuma_rast_$*_late.lib \
+	  EARLY_LIB=$(HANDOFF)/rovuma_rast_$*_early.lib LATENCY_REPORT=$(HANDOFF)/reports/clock_latency_$*.txt \
+	  MARGIN=$(HANDOFF_MODEL_MARGIN) WORK=$(HANDOFF_WORK) $(HANDOFF_OPENROAD) flow/handoff/timing_model.tcl >$(HANDOFF_WORK)/timing_model_$*.log,$(HANDOFF)/rovuma_rast_$*_late.lib $(HANDOFF)/rovuma_rast_$*_early.lib $(HANDOFF)/reports/clock_latency_$*.txt)
 
-# The model in a wrapper against the flat design, port group by group. The
+# Both models in a wrapper against the flat design, port by port. The
 # table is kept as a .part file when a corner fails.
-HANDOFF_MODEL_CHECK = CORNER=$$corner LIB=$(HANDOFF)/rovuma_rast_$$corner.lib WORK=$(HANDOFF_WORK) \
-  TABLE=$(HANDOFF_WORK)/model_vs_flat_$$corner.tsv \
-  GUARD=$(HANDOFF_GUARD) $(HANDOFF_STA) flow/handoff/model_check.tcl
+HANDOFF_MODEL_CHECK = CORNER=$$corner LATE_LIB=$(HANDOFF)/rovuma_rast_$${corner}_late.lib \
+  EARLY_LIB=$(HANDOFF)/rovuma_rast_$${corner}_early.lib WORK=$(HANDOFF_WORK) \
+  TABLE=$(HANDOFF_WORK)/model_vs_flat_$$corner.tsv ABOVE=$(HANDOFF_MODEL_ABOVE) BELOW=$(HANDOFF_MODEL_BELOW) \
+  $(HANDOFF_STA) flow/handoff/model_check.tcl
 
-$(HANDOFF)/reports/model_vs_flat.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rovuma_rast_$(corner).lib \
-    $(HANDOFF_WORK)/flat_$(corner).tsv) flow/handoff/model_check.tcl flow/handoff/port_groups.tcl
-	$(call handoff_run,status=0; for corner in $(HANDOFF_CORNERS); do \
+$(HANDOFF)/reports/model_vs_flat.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rovuma_rast_$(corner)_late.lib \
+    $(HANDOFF)/rovuma_rast_$(corner)_early.lib $(HANDOFF_WORK)/flat_$(corner).tsv) \
+    flow/handoff/model_check.tcl flow/handoff/port_groups.tcl
+	$(call handoff_run,status=0; for corner in $(HANDOFF_CORNERS); do rm -f $(HANDOFF_WORK)/model_vs_flat_$$corner.tsv; \
 	  $(HANDOFF_MODEL_CHECK) >$(HANDOFF_WORK)/model_check_$$corner.log || status=1; done; \
-	  { printf "group\tports\tcorner\tcheck\tflat_ps\tmodel_ps\tdifference_ps\tlargest_at_a_port_ps\tverdict\n"; \
+	  { printf "# Model minus flat slack in ps within +$(HANDOFF_MODEL_ABOVE) and -$(HANDOFF_MODEL_BELOW) at every port\n"; \
+	  printf "group\tdirection\tports\tcorner\tcheck\tflat_ps\tmodel_ps\thighest_ps\tlowest_ps\tverdict\n"; \
 	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_vs_flat_$(corner).tsv); } >$@.part; \
 	  cat $@.part; test $$status = 0 && mv $@.part $@,$@)
 
