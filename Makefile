@@ -4,7 +4,7 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES    ?= 8
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= eco
 OPENROAD     ?= openroad
 
 SHELL       := /bin/bash
@@ -49,8 +49,103 @@ place: floorplan
 route: place
 	$(ORFS) route
 
+# In the release variant the final database is the ECO's (below). Another
+# variant, for example FLOW_VARIANT=base, lays out the RTL from scratch.
+ifeq ($(FLOW_VARIANT),eco)
+final: eco
+else
 final: route
 	$(ORFS) finish
+endif
+
+# -----------------------------------------------------------------------------
+# Release 1.0, the base of the ECO
+# -----------------------------------------------------------------------------
+
+# Release 1.0 is rebuilt from its own commit in a work tree under build/,
+# at the thread count that it was signed off with.
+BASE_COMMIT  := 365282f1584f401141a619c54a08f4df1efffbc0
+BASE_TREE    := $(CURDIR)/build/base-1.0
+BASE_RESULTS := $(BASE_TREE)/build/flow/results/asap7/rovuma_rast/base
+BASE_CORES   := 8
+
+.PHONY: base base-signoff
+$(BASE_TREE)/Makefile:
+	git worktree prune
+	git worktree add --detach $(BASE_TREE) $(BASE_COMMIT)
+
+# The commit's files never change, so a finished GDS stands. ORFS itself
+# would merge the GDS again on every call (its check-klayout is phony).
+base: $(BASE_RESULTS)/6_final.gds
+
+$(BASE_RESULTS)/6_final.gds: | $(BASE_TREE)/Makefile
+	$(MAKE) --no-print-directory -C $(BASE_TREE) final NUM_CORES=$(BASE_CORES)
+
+base-signoff: $(BASE_TREE)/Makefile
+	$(MAKE) --no-print-directory -C $(BASE_TREE) signoff NUM_CORES=$(BASE_CORES)
+
+# -----------------------------------------------------------------------------
+# Release 1.1: the functional ECO on release 1.0's database
+# -----------------------------------------------------------------------------
+
+# The new RTL is synthesized in FLOW_VARIANT eco, and flow/eco/patch.py
+# copies the changed registers' cones into release 1.0's routed database.
+# flow/eco/functional.tcl then places and routes only the patch, and ORFS
+# writes the final views. The patch is redone only when the content of
+# its inputs changes.
+ECO_VARIANT := eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/rovuma_rast/$(ECO_VARIANT)
+ECO_LOGS    := $(WORK_HOME)/logs/asap7/rovuma_rast/$(ECO_VARIANT)
+ECO_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+ECO_SCOPE   := u_apb. u_cdc. u_regs.
+ECO_INPUTS   = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/5_route.sdc \
+  $(BASE_RESULTS)/scan_chains.txt $(BASE_RESULTS)/bump_map.txt $(ECO_RESULTS)/1_2_yosys.v \
+  flow/eco/netlist.py flow/eco/patch.py flow/eco/edits.tcl flow/eco/functional.tcl \
+  flow/eco_common.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/config.mk
+
+.PHONY: eco-synth eco
+eco-synth:
+	$(ECO_ORFS) synth
+
+eco: base eco-synth
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	sha256sum $(ECO_INPUTS) | sed 's|$(CURDIR)/||' >$(ECO_RESULTS)/eco_inputs.sha256.new
+	if cmp -s $(ECO_RESULTS)/eco_inputs.sha256.new $(ECO_RESULTS)/eco_inputs.sha256 \
+	    && test -f $(ECO_RESULTS)/6_final.gds; then \
+	  echo "ECO inputs unchanged, $(ECO_RESULTS)/6_final.odb stands"; \
+	else \
+	  rm -f $(ECO_RESULTS)/eco_inputs.sha256 $(ECO_RESULTS)/6_*; \
+	  cp $(BASE_RESULTS)/5_route.sdc $(BASE_RESULTS)/bump_map.txt $(ECO_RESULTS)/ && \
+	  env ECO_BASE_ODB=$(BASE_RESULTS)/6_final.odb ECO_OLD_NETLIST=$(BASE_RESULTS)/1_2_yosys.v \
+	    ECO_NEW_NETLIST=$(ECO_RESULTS)/1_2_yosys.v ECO_BASE_CHAINS=$(BASE_RESULTS)/scan_chains.txt \
+	    ECO_CHAINS=$(ECO_RESULTS)/scan_chains.txt ECO_TOUCHED=$(ECO_RESULTS)/6_eco_touched.txt \
+	    ECO_EDITS=$(ECO_RESULTS)/6_eco_edits.tcl ECO_REPORT=$(ECO_RESULTS)/6_eco_patch.txt \
+	    ECO_WORK=$(ECO_RESULTS)/eco_work ECO_SCOPE='$(ECO_SCOPE)' \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/patch.py RUN_LOG_NAME_STEM=6_eco_patch && \
+	  env ECO_BASE_ODB=$(BASE_RESULTS)/6_final.odb ECO_TOUCHED=$(ECO_RESULTS)/6_eco_touched.txt \
+	    ECO_EDITS=$(ECO_RESULTS)/6_eco_edits.tcl \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/functional.tcl RUN_LOG_NAME_STEM=6_eco_functional && \
+	  $(ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  mv $(ECO_RESULTS)/eco_inputs.sha256.new $(ECO_RESULTS)/eco_inputs.sha256; \
+	fi
+
+# -----------------------------------------------------------------------------
+# The fill stage's repair on release 1.0's routed database
+# -----------------------------------------------------------------------------
+
+# Design review finding C-4: with a hold margin of 10 ps the fill stage's
+# hook adds one hold buffer to release 1.0's routed database, and its route
+# must end with no marker. The stage runs on a copy, in FLOW_VARIANT
+# eco_hold.
+HOLD_DEMO_RESULTS := $(WORK_HOME)/results/asap7/rovuma_rast/eco_hold
+
+.PHONY: eco-hold-demo
+eco-hold-demo: base
+	mkdir -p $(HOLD_DEMO_RESULTS)
+	cp $(BASE_RESULTS)/5_route.odb $(BASE_RESULTS)/5_route.sdc $(HOLD_DEMO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco_hold ECO_HOLD_MARGIN=10 do-6_1_fill
 
 # -----------------------------------------------------------------------------
 # CI: synthesis to global placement
@@ -121,8 +216,12 @@ signoff: final macro-views
 	cmp build/power_sources.toml signoff/rovuma_rast.power.toml
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/rovuma_rast || status=1; \
-	$(MAKE) --no-print-directory -k checks-final || status=1; \
+	$(MAKE) --no-print-directory -k checks-final $(RELEASE_CHECKS) || status=1; \
 	exit $$status
+
+# The ECO keeps release 1.0's floorplan, and its chains are traced on the
+# final database.
+RELEASE_CHECKS = $(if $(filter eco,$(FLOW_VARIANT)),FLOORPLANNED=$(BASE_RESULTS)/2_floorplan.odb PLACED=$(RESULTS)/6_final.odb)
 
 # Sign-off's views of the kit SRAMs: the kit's Liberty without its
 # placeholder power, so that each macro counts with the specification's

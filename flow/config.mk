@@ -136,6 +136,10 @@ export ECO_PORT_BUFFER       = BUFx2_ASAP7_75t_R
 export ECO_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
 export ECO_CLOCK_SLEW        = 70
 export ECO_SLEW_MARGIN       = 20
+# The functional ECO's own repair of its new cells, on global-route
+# estimates, with margins for the difference to extracted wires
+export ECO_NEW_SETUP_MARGIN  = 30
+export ECO_NEW_HOLD_MARGIN   = 5
 # The fill stage erases the route stage's variables, so the hook has its own.
 export ECO_FILL_CELLS        = $(FILL_CELLS)
 export ECO_ANTENNA_ROUNDS    = 5
@@ -159,4 +163,4 @@ $(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(STAGE_DIR)/3_2_place_iop.odb:       $(PRE_IO_PLACEMENT_TCL)
 $(STAGE_DIR)/4_1_cts.odb:             $(PRE_CTS_TCL) $(POST_CTS_TCL) $(RAST_SDC)
 $(STAGE_DIR)/5_1_grt.odb:             $(PRE_GLOBAL_ROUTE_TCL)
-$(STAGE_DIR)/6_1_fill.odb:            $(POST_DENSITY_FILL_TCL) $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl
+$(STAGE_DIR)/6_1_fill.odb:            $(POST_DENSITY_FILL_TCL) $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_extract.tcl

@@ -6,14 +6,16 @@
 # Parasitics from the routed wires, at both corners
 # -----------------------------------------------------------------------------
 
-proc eco_extract { } {
+# Extraction rewrites every wire it reads and drops the router's patch
+# shapes, and a database written after it routes again with tens of
+# thousands of markers. The wires are therefore extracted in a process of
+# its own, from the database file, and only the SPEF is read here.
+set ::eco_extract_script [file join [file dirname [info script]] eco_extract.tcl]
+
+proc eco_extract { odb } {
   set spef $::env(RESULTS_DIR)/6_1_eco.spef
-  if { ![info exists ::eco_corner_defined] } {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_corner_defined 1
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_SPEF=$spef openroad -exit -no_init -no_splash \
+    -threads $::env(NUM_CORES) $::eco_extract_script >& $::env(LOG_DIR)/6_1_eco_extract.log
   # The flow defines one corner for each name in CORNERS.
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -68,4 +70,52 @@ proc eco_figures { block } {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [llength [eco_unbuffered_scan_ports $block]] [llength [eco_slow_clock_pins $::env(ECO_CLOCK_SLEW)]] \
     $::env(ECO_CLOCK_SLEW)]
+}
+
+# -----------------------------------------------------------------------------
+# Detailed routing, in a process of its own
+# -----------------------------------------------------------------------------
+
+# Every net keeps the guides of incremental global routing, and only the
+# touched nets have lost their wires. The router can stop on a pin of a net
+# that was not touched, with DRT-1231 (no access point), as it did on run
+# 09's database. Each route runs in a process of its own, and after such a
+# stop that net's wire is destroyed too and the route runs again, up to
+# ECO_ROUTE_ROUNDS times. The route writes 6_1_fill.odb when it ends with
+# no marker.
+set ::eco_route_script [file join [file dirname [info script]] eco_route.tcl]
+
+proc eco_detailed_route { placed_odb } {
+  set block [ord::get_db_block]
+  set reroute {}
+  set openroad [expr { [env_var_exists_and_non_empty ECO_OPENROAD] ? $::env(ECO_OPENROAD) : "openroad" }]
+  for { set round 1 } { $round <= $::env(ECO_ROUTE_ROUNDS) } { incr round } {
+    set log $::env(LOG_DIR)/6_1_eco_route_$round.log
+    utl::info FLW 999 "ECO: detailed routing, round $round, [llength $reroute] untouched nets routed again"
+    set status [catch {
+      exec env ECO_PLACED_ODB=$placed_odb ECO_REROUTE=$reroute $openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        $::eco_route_script >& $log
+    }]
+    if { $status == 0 } {
+      break
+    }
+    set stopped {}
+    set stream [open $log]
+    foreach line [split [read $stream] "\n"] {
+      if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
+        set iterm [$block findITerm $pin]
+        if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+          lappend stopped [[$iterm getNet] getName]
+        }
+      }
+    }
+    close $stream
+    if { $stopped eq {} || $round == $::env(ECO_ROUTE_ROUNDS) } {
+      utl::error FLW 996 "ECO: detailed routing failed in round $round, see $log"
+    }
+    lappend reroute {*}$stopped
+  }
+  if { [catch { exec grep -q {FLW-0984\] ECO end} $log }] } {
+    utl::error FLW 994 "ECO: the route of round $round wrote no result, see $log"
+  }
 }

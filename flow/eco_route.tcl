@@ -10,44 +10,23 @@ source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] eco_common.tcl]
 
 set block [ord::get_db_block]
-set tech  [[ord::get_db] getTech]
 
 # -----------------------------------------------------------------------------
-# Untouched nets that an earlier round could not route around
+# Untouched nets on which an earlier round stopped
 # -----------------------------------------------------------------------------
 
-set reroute [dict create]
+set destroyed 0
 foreach name $::env(ECO_REROUTE) {
-  dict set reroute $name 1
-}
-set restored 0
-if { [dict size $reroute] > 0 } {
-  foreach name [dict keys $reroute] {
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      utl::error FLW 960 "ECO route: no net $name"
-    }
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 960 "ECO route: no net $name"
   }
-  set stream [open $::env(ECO_GUIDES)]
-  while { [gets $stream line] >= 0 } {
-    lassign $line name layer via x1 y1 x2 y2 connected jumper
-    if { ![dict exists $reroute $name] } {
-      continue
-    }
-    set box [odb::Rect]
-    $box init $x1 $y1 $x2 $y2
-    set via_layer [expr { $via eq "-" ? "NULL" : [$tech findLayer $via] }]
-    set guide [odb::dbGuide_create [$block findNet $name] [$tech findLayer $layer] $via_layer $box 0]
-    $guide setIsConnectedToTerm $connected
-    $guide setIsJumper $jumper
-    incr restored
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  close $stream
 }
-utl::info FLW 961 "ECO route: [dict size $reroute] untouched nets routed again from $restored guides"
+utl::info FLW 961 "ECO route: [llength $::env(ECO_REROUTE)] untouched nets routed again, $destroyed wires destroyed"
 
 # -----------------------------------------------------------------------------
 # Route, antennas
@@ -73,15 +52,14 @@ utl::info FLW 963 "ECO route: 0 markers after $antenna_rounds antenna rounds"
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # -----------------------------------------------------------------------------
-# Slack after the ECO, from wires extracted again
+# Slack after the ECO, from the written database extracted again
 # -----------------------------------------------------------------------------
 
 set_propagated_clock [all_clocks]
-eco_extract
+eco_extract $::env(RESULTS_DIR)/6_1_fill.odb
 eco_scan_budgets
 utl::info FLW 984 "ECO end: [eco_figures $block]"
 report_tns
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -23,7 +23,7 @@ set ::eco_port_buffer  $::env(ECO_PORT_BUFFER)
 source [file join [file dirname [info script]] eco_common.tcl]
 
 set_propagated_clock [all_clocks]
-eco_extract
+eco_extract $::env(RESULTS_DIR)/5_route.odb
 eco_scan_budgets
 
 # -----------------------------------------------------------------------------
@@ -226,72 +226,10 @@ utl::info FLW 983 "ECO: [dict size $touched] nets touched, $destroyed wires dest
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The detailed router routes every net that has guides, and the routed
-# database keeps the guides of all of them. In run 08 it therefore routed
-# all 91,000 nets again on top of their wires, and left 1.46 million
-# markers 80% into its first pass. Only the touched nets keep their guides
-# here; the others' wires stay as they are and are routed around. Their
-# guides are written out first, so that a net can be given back its guides
-# and routed again in full.
-set guide_file $::env(RESULTS_DIR)/6_1_eco_guides.txt
-set stream [open $guide_file w]
-set cleared 0
-foreach net [$block getNets] {
-  if { [dict exists $touched [$net getName]] || [llength [$net getGuides]] == 0 } {
-    continue
-  }
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set via [expr { [$guide getViaLayer] == "NULL" ? "-" : [[$guide getViaLayer] getName] }]
-    puts $stream [list [$net getName] [[$guide getLayer] getName] $via [$box xMin] [$box yMin] \
-      [$box xMax] [$box yMax] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  $net clearGuides
-  incr cleared
-}
-close $stream
-utl::info FLW 995 "ECO: guides cleared on $cleared untouched nets"
 orfs_write_db $::env(RESULTS_DIR)/6_1_eco_placed.odb
 
 # -----------------------------------------------------------------------------
 # Detailed routing, in a run of its own
 # -----------------------------------------------------------------------------
 
-# The router can stop on a pin of a net that was not touched, with
-# DRT-1231 (no access point), as it did on run 09's database. Each route
-# runs in a process of its own, and after such a stop the net of that pin
-# is routed again in full from its own guides, up to ECO_ROUTE_ROUNDS
-# times. The route writes 6_1_fill.odb when it ends with no marker.
-set reroute {}
-set script [file join [file dirname [info script]] eco_route.tcl]
-set openroad [expr { [env_var_exists_and_non_empty ECO_OPENROAD] ? $::env(ECO_OPENROAD) : "openroad" }]
-for { set round 1 } { $round <= $::env(ECO_ROUTE_ROUNDS) } { incr round } {
-  set log $::env(LOG_DIR)/6_1_eco_route_$round.log
-  utl::info FLW 999 "ECO: detailed routing, round $round, [llength $reroute] untouched nets routed again"
-  set status [catch {
-    exec env ECO_PLACED_ODB=$::env(RESULTS_DIR)/6_1_eco_placed.odb ECO_GUIDES=$guide_file \
-      ECO_REROUTE=$reroute $openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-      $script >& $log
-  }]
-  if { $status == 0 } {
-    break
-  }
-  set stopped {}
-  set stream [open $log]
-  foreach line [split [read $stream] "\n"] {
-    if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
-      set iterm [$block findITerm $pin]
-      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-        lappend stopped [[$iterm getNet] getName]
-      }
-    }
-  }
-  close $stream
-  if { $stopped eq {} || $round == $::env(ECO_ROUTE_ROUNDS) } {
-    utl::error FLW 996 "ECO: detailed routing failed in round $round, see $log"
-  }
-  lappend reroute {*}$stopped
-}
-if { [catch { exec grep -q {FLW-0984\] ECO end} $log }] } {
-  utl::error FLW 994 "ECO: the route of round $round wrote no result, see $log"
-}
+eco_detailed_route $::env(RESULTS_DIR)/6_1_eco_placed.odb

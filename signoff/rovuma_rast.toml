@@ -6,10 +6,23 @@ include = ["signoff/rovuma_rast.limits.toml", "signoff/rovuma_rast.power.toml"]
 design  = "design.json"
 patience = 4
 
+# Release 1.1 is release 1.0's database with the functional ECO
+# (`make eco`), and its netlist is the new RTL's synthesis.
 [files]
-synth = "build/flow/results/asap7/rovuma_rast/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/rovuma_rast/base/6_final.odb"
-gds   = "build/flow/results/asap7/rovuma_rast/base/6_final.gds"
+synth = "build/flow/results/asap7/rovuma_rast/eco/1_2_yosys.v"
+odb   = "build/flow/results/asap7/rovuma_rast/eco/6_final.odb"
+gds   = "build/flow/results/asap7/rovuma_rast/eco/6_final.gds"
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# The ECO starts from release 1.0's routed database, rebuilt by `make base`
+# from its own commit, and may change only what the new register needs.
+[frozen]
+start  = "build/base-1.0/build/flow/results/asap7/rovuma_rast/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 adds DROOP_PEAK as a functional ECO on release 1.0's placed and routed database"
 
 # =============================================================================
 # Macros

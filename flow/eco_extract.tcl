@@ -1,0 +1,8 @@
+# =============================================================================
+# eco_extract.tcl : parasitics of a routed database, in a process of its own
+# =============================================================================
+
+read_db $::env(ECO_EXTRACT_ODB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_EXTRACT_SPEF)
