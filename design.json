@@ -76,14 +76,14 @@
       "+test=alarm",
       "+test=backpressure",
       "+test=backpressure +seed=3",
-      "+test=stall",
-      "+test=overflow",
+      "+test=stall,overflow",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=registers",
       "+test=review",
       "+test=review +seed=7",
-      "+test=throttle"
+      "+test=throttle",
+      "+test=droop_peak"
     ]
   },
   "spec": "doc/specification.rst",

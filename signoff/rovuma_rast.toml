@@ -22,7 +22,28 @@ gds   = "build/flow/results/asap7/rovuma_rast/eco/6_final.gds"
 [frozen]
 start  = "build/base-1.0/build/flow/results/asap7/rovuma_rast/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 adds DROOP_PEAK as a functional ECO on release 1.0's placed and routed database"
+reason = "release 1.1 adds DROOP_PEAK as a functional ECO on release 1.0's placed and routed database; the cells under except are the old fan-in gates of the registers whose next state the change alters (u_apb.state, u_apb.apb_pslverr, u_cdc.request_q, core_index, core_write, core_wdata, apb_rdata[5:0]), left without loads once their cones were copied from the new netlist and swept (flow/eco/patch.py lists them in 6_eco_patch.txt)"
+
+# The 101 gates that the patch sweeps from release 1.0's database
+except = [
+  "_143328_", "_143327_", "_144383_", "_144382_", "_127697_", "_127696_",
+  "_127700_", "_127699_", "_127702_", "_127701_", "_127704_", "_127703_",
+  "_127706_", "_127705_", "_127708_", "_127707_", "_127710_", "_127709_",
+  "_127712_", "_127711_", "_127714_", "_127713_", "_144385_", "_144384_",
+  "_127684_", "_127683_", "_127686_", "_127685_", "_127689_", "_127688_",
+  "_127691_", "_127690_", "_127694_", "_127693_", "_127717_", "_127716_",
+  "_144381_", "_144380_", "_127674_", "_127673_", "_127681_", "_127680_",
+  "place12511", "_127864_", "_127863_", "_127862_", "_127861_", "_127860_",
+  "_127859_", "_127870_", "_127869_", "_127868_", "_127867_", "_127866_",
+  "_127865_", "_127876_", "_127875_", "_127874_", "_127873_", "_127872_",
+  "_127871_", "_127882_", "_127881_", "_127880_", "_127879_", "_127878_",
+  "_127877_", "_127891_", "_127890_", "_127889_", "_127888_", "_127887_",
+  "_127886_", "_127885_", "_127884_", "_127883_", "_127902_", "_127901_",
+  "_127900_", "_127899_", "_127898_", "_127896_", "_127895_", "_127894_",
+  "_127893_", "_127892_", "_144681_", "_144680_", "_144679_", "_144678_",
+  "_144677_", "_144676_", "_127670_", "_127669_", "_127668_", "_127667_",
+  "_144400_", "_144399_", "_144398_", "_144397_", "_144396_",
+]
 
 # =============================================================================
 # Macros
@@ -140,6 +161,17 @@ load_ff   = 4
 what   = "unread_input"
 names  = ["gs_data[80]", "gs_data[81]", "gs_data[82]", "gs_data[83]", "gs_data[84]"]
 reason = "the log-opacity table reads only the opacity's exponent and top five mantissa bits (Specification, Section 5.1)"
+
+# =============================================================================
+# Planted faults
+# =============================================================================
+
+# The bench must catch a DROOP_PEAK write that wins over a higher code in
+# the same cycle (Interface, Section 4).
+[[fault]]
+name  = "droop_peak_write_wins"
+patch = "tb/faults/droop_peak_write_wins.patch"
+fails = "bench:run/test=droop_peak"
 
 # =============================================================================
 # Scan, which the flow adds

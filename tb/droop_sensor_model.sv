@@ -21,5 +21,11 @@ module droop_sensor (
     alarm <= en && (rast_sensor_pkg::droop_level >= 32'(thresh));
   end
 
+  // The bench times register writes by these pins
+  always_comb begin
+    rast_sensor_pkg::enable_pin    = en;
+    rast_sensor_pkg::threshold_pin = thresh;
+  end
+
 endmodule
 /* verilator lint_on DECLFILENAME */

@@ -51,12 +51,36 @@ module rovuma_rast_tb;
   localparam logic [11:0] ADDR_TILE_COUNT     = 12'h014;
   localparam logic [11:0] ADDR_BLEND_COUNT    = 12'h018;
   localparam logic [11:0] ADDR_THROTTLE_COUNT = 12'h01C;
+  localparam logic [11:0] ADDR_DROOP_PEAK     = 12'h020;
+  localparam logic [11:0] ADDR_FIRST_UNMAPPED = 12'h024;
 
   localparam logic [31:0] ID_VALUE     = 32'h5241_5354;
   localparam logic [31:0] CONFIG_RESET = 32'h0000_2801;
   localparam logic [31:0] CONFIG_MASK  = 32'h0000_3F01;
   localparam logic [31:0] HOLD_RESET   = 32'h0000_0040;
   localparam logic [31:0] HOLD_MASK    = 32'h0000_FFFF;
+  localparam logic [31:0] PEAK_MASK    = 32'h0000_003F;
+
+  // DROOP_PEAK reference. The core reset acts on the register a few cycles
+  // after rst_n changes, so the reference allows both values meanwhile.
+  localparam int unsigned PEAK_RESET_ENTRY_CYCLES = 4;
+  localparam int unsigned PEAK_RESET_EXIT_CYCLES  = 8;
+  localparam int unsigned PEAK_SETTLE_CYCLES      = 4;
+
+  // Timed writes. A transfer started on an anchor pclk edge finds no clk edge
+  // at any pclk edge of its span, so transfers from anchors of the same
+  // phase reach the core after the same number of clk cycles. The phase of
+  // a pclk edge against clk repeats after 469 pclk cycles at 0.938 ns.
+  localparam int unsigned ANCHOR_EDGES        = 10;
+  localparam longint      ANCHOR_GUARD_PS     = 10;
+  localparam int unsigned ANCHOR_IDLE_EDGES   = 8;
+  localparam int unsigned ANCHOR_SEARCH_EDGES = 4000;
+
+  // droop_peak run
+  localparam logic [31:0] PEAK_CONFIG_ON    = 32'h0000_3F01;
+  localparam logic [31:0] PEAK_CONFIG_OFF   = 32'h0000_3F00;
+  localparam int unsigned PEAK_TIMED_HITS   = 3;
+  localparam int unsigned PEAK_RANDOM_STEPS = 240;
 
   // ===========================================================================
   // Ports
@@ -191,6 +215,14 @@ module rovuma_rast_tb;
   longint       last_output_cycle;
 
   // APB master
+  bit           apb_request;
+  event         apb_finished;
+  bit           apb_request_write;
+  logic [11:0]  apb_request_address;
+  logic [31:0]  apb_request_wdata;
+  logic [31:0]  apb_response_rdata;
+  bit           apb_response_error;
+  bit           apb_response_aborted;
   logic [31:0]  apb_random;
   longint       apb_done_cycle;
   bit           apb_chained;
@@ -206,6 +238,32 @@ module rovuma_rast_tb;
   logic [31:0]  window_blends [2];
   longint       window_cycles [2];
   bit           window_done;
+
+  // DROOP_PEAK reference: sets of codes, one bit each, that the register may
+  // hold in this cycle
+  logic [63:0]  peak_values;
+  logic [63:0]  peak_pending;
+  logic [63:0]  peak_written;
+  logic [63:0]  peak_read_values;
+  bit           peak_write_open;
+  bit           peak_read_open;
+  logic [5:0]   peak_write_data;
+  bit           peak_timed;
+  longint       peak_timed_cycle;
+  logic [5:0]   peak_timed_data;
+  int unsigned  same_cycle_hits;
+  int unsigned  peak_reset_cycles;
+  int unsigned  peak_run_cycles;
+  int unsigned  peak_widest;
+
+  // Timed writes
+  longint       anchor_phase_ps;
+  longint       anchor_write_offset;
+  longint       anchor_done_offset;
+  int           droop_latency;
+  longint       pin_change_cycle;
+  bit           pulse_done;
+  bit           random_levels_on;
 
   function automatic logic [31:0] xorshift(input logic [31:0] value);
     logic [31:0] next;
@@ -351,13 +409,15 @@ module rovuma_rast_tb;
       ADDR_TILE_COUNT:     return "TILE_COUNT";
       ADDR_BLEND_COUNT:    return "BLEND_COUNT";
       ADDR_THROTTLE_COUNT: return "THROTTLE_COUNT";
+      ADDR_DROOP_PEAK:     return "DROOP_PEAK";
       default:             return $sformatf("0x%03h", address);
     endcase
   endfunction
 
   function automatic bit core_register(input logic [11:0] address);
     return address inside {ADDR_CONFIG, ADDR_THROTTLE_HOLD, ADDR_STATUS,
-                           ADDR_TILE_COUNT, ADDR_BLEND_COUNT, ADDR_THROTTLE_COUNT};
+                           ADDR_TILE_COUNT, ADDR_BLEND_COUNT, ADDR_THROTTLE_COUNT,
+                           ADDR_DROOP_PEAK};
   endfunction
 
   task automatic apb_idle();
@@ -381,12 +441,12 @@ module rovuma_rast_tb;
     apb_penable = 1'b0;
   end
 
-  task automatic apb_transfer(input  bit          write,
-                              input  logic [11:0] address,
-                              input  logic [31:0] wdata,
-                              output logic [31:0] rdata,
-                              output bit          error,
-                              output bit          aborted);
+  task automatic apb_transfer_phases(input  bit          write,
+                                     input  logic [11:0] address,
+                                     input  logic [31:0] wdata,
+                                     output logic [31:0] rdata,
+                                     output bit          error,
+                                     output bit          aborted);
     int unsigned waited;
     bit          settled;
     rdata   = '0;
@@ -453,6 +513,41 @@ module rovuma_rast_tb;
     apb_idle();
   endtask
 
+  // One process runs every transfer, so the phases are compiled once and
+  // not into each caller
+  initial begin : apb_master
+    apb_request = 1'b0;
+    forever begin
+      wait (apb_request);
+      peak_transfer_begin(apb_request_write, apb_request_address, apb_request_wdata);
+      apb_transfer_phases(apb_request_write, apb_request_address, apb_request_wdata,
+                          apb_response_rdata, apb_response_error, apb_response_aborted);
+      peak_transfer_end(apb_request_write, apb_request_address,
+                        apb_response_rdata, apb_response_error, apb_response_aborted);
+      apb_request = 1'b0;
+      -> apb_finished;
+    end
+  end
+
+  task automatic apb_transfer(input  bit          write,
+                              input  logic [11:0] address,
+                              input  logic [31:0] wdata,
+                              output logic [31:0] rdata,
+                              output bit          error,
+                              output bit          aborted);
+    if (apb_request) begin
+      bench_fail($sformatf("APB transfer to %s requested while another is in progress", register_name(address)));
+    end
+    apb_request_write   = write;
+    apb_request_address = address;
+    apb_request_wdata   = wdata;
+    apb_request         = 1'b1;
+    @(apb_finished);
+    rdata   = apb_response_rdata;
+    error   = apb_response_error;
+    aborted = apb_response_aborted;
+  endtask
+
   task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
     bit error;
     bit aborted;
@@ -499,6 +594,372 @@ module rovuma_rast_tb;
     if (aborted || error !== 1'b1) begin
       bench_fail($sformatf("APB write of %h to %s: pslverr %b, expected pslverr", wdata, register_name(address), error));
     end
+  endtask
+
+  // ===========================================================================
+  // DROOP_PEAK reference
+  // ===========================================================================
+
+  // A code above every value of the set replaces them
+  function automatic logic [63:0] peak_step(input logic [63:0] values, input logic enable, input logic [5:0] code);
+    logic [63:0] below;
+    if (enable !== 1'b1 || values == '0) begin
+      return values;
+    end
+    if ($isunknown(code)) begin
+      return '1;
+    end
+    below = (64'd1 << code) - 64'd1;
+    if ((values & below) == '0) begin
+      return values;
+    end
+    return (values & ~below) | (64'd1 << code);
+  endfunction
+
+  // A write in this cycle, from any of the values
+  function automatic logic [63:0] peak_load(input logic [63:0] values, input logic [5:0] data, input logic enable, input logic [5:0] code);
+    if (values == '0) begin
+      return '0;
+    end
+    return peak_step(64'd1 << data, enable, code);
+  endfunction
+
+  function automatic logic [63:0] peak_reset_rule(input logic [63:0] values);
+    if (values == '0) begin
+      return '0;
+    end
+    if (peak_reset_cycles > PEAK_RESET_ENTRY_CYCLES) begin
+      return 64'd1;
+    end
+    if (peak_reset_cycles > 0 || peak_run_cycles <= PEAK_RESET_EXIT_CYCLES) begin
+      return values | 64'd1;
+    end
+    return values;
+  endfunction
+
+  function automatic string peak_set_text(input logic [63:0] values);
+    string       text;
+    logic [63:0] left;
+    int          code;
+    text = "";
+    left = values;
+    code = 0;
+    while (left != '0) begin
+      if (left[0]) begin
+        text = {text, text == "" ? "" : " ", $sformatf("%0d", code)};
+      end
+      left = left >> 1;
+      code = code + 1;
+    end
+    return {"{", text, "}"};
+  endfunction
+
+  // The enable is the sensor's en pin, which is CONFIG bit 0, and the code is
+  // pm_droop_code, both as they stand in the cycle that this edge ends.
+  always @(posedge clk) begin : peak_reference
+    logic       enable;
+    logic [5:0] code;
+    enable = rast_sensor_pkg::enable_pin;
+    code   = pm_droop_code;
+
+    if (rst_n === 1'b1) begin
+      peak_reset_cycles = 0;
+      if (peak_run_cycles <= PEAK_RESET_EXIT_CYCLES) begin
+        peak_run_cycles = peak_run_cycles + 1;
+      end
+    end else begin
+      peak_run_cycles = 0;
+      if (peak_reset_cycles <= PEAK_RESET_ENTRY_CYCLES) begin
+        peak_reset_cycles = peak_reset_cycles + 1;
+      end
+    end
+
+    if (peak_read_open) begin
+      peak_read_values = peak_read_values | peak_values;
+    end
+
+    if (peak_write_open) begin
+      peak_written = peak_reset_rule(peak_step(peak_written, enable, code)
+                                     | peak_load(peak_pending, peak_write_data, enable, code));
+      peak_pending = peak_reset_rule(peak_step(peak_pending, enable, code));
+      peak_values  = peak_pending | peak_written;
+    end else if (peak_timed && cycle == peak_timed_cycle) begin
+      if (enable === 1'b1 && code > peak_timed_data) begin
+        same_cycle_hits = same_cycle_hits + 1;
+      end
+      peak_values = peak_reset_rule(peak_load(peak_values, peak_timed_data, enable, code));
+    end else begin
+      peak_values = peak_reset_rule(peak_step(peak_values, enable, code));
+    end
+
+    if ($countones(peak_values) > peak_widest && rst_n === 1'b1 && peak_run_cycles > PEAK_RESET_EXIT_CYCLES) begin
+      peak_widest = $countones(peak_values);
+    end
+  end
+
+  // Every DROOP_PEAK transfer passes here. A write whose core cycle is not
+  // known may land in any cycle of its transfer, and a read may return the
+  // value of any cycle of its transfer.
+  task automatic peak_transfer_begin(input bit write, input logic [11:0] address, input logic [31:0] wdata);
+    if (address != ADDR_DROOP_PEAK) begin
+      return;
+    end
+    if (write) begin
+      if (!peak_timed) begin
+        peak_write_data = wdata[5:0];
+        peak_pending    = peak_values;
+        peak_written    = '0;
+        peak_write_open = 1'b1;
+      end
+    end else begin
+      peak_read_values = '0;
+      peak_read_open   = 1'b1;
+    end
+  endtask
+
+  task automatic peak_transfer_end(input bit          write,
+                                   input logic [11:0] address,
+                                   input logic [31:0] rdata,
+                                   input bit          error,
+                                   input bit          aborted);
+    if (address != ADDR_DROOP_PEAK) begin
+      return;
+    end
+    if (write) begin
+      if (!peak_timed) begin
+        // A write that ends in an error may still have been taken before
+        // an APB reset, so both outcomes stay possible
+        peak_write_open = 1'b0;
+        if (error || aborted) begin
+          peak_values = peak_pending | peak_written;
+        end else begin
+          peak_values = peak_written;
+        end
+        if (peak_values == '0) begin
+          bench_fail("DROOP_PEAK write ended before the reference saw a clk cycle of it");
+        end
+      end
+    end else begin
+      peak_read_open = 1'b0;
+      if (!error && !aborted && (rdata[31:6] !== '0 || peak_read_values[rdata[5:0]] !== 1'b1)) begin
+        bench_fail($sformatf("DROOP_PEAK read %h, the reference allows %s over the transfer",
+                             rdata, peak_set_text(peak_read_values)));
+      end
+    end
+  endtask
+
+  // A directed step, where the reference must hold exactly the expected code
+  task automatic check_peak(input logic [5:0] expected);
+    repeat (PEAK_SETTLE_CYCLES) @(posedge clk);
+    if (peak_values !== (64'd1 << expected)) begin
+      bench_fail($sformatf("DROOP_PEAK reference holds %s, the test expects %0d",
+                           peak_set_text(peak_values), expected));
+    end
+    check_read(ADDR_DROOP_PEAK, 32'(expected));
+  endtask
+
+  // Reads DROOP_PEAK, checked by the reference alone
+  task automatic check_peak_reference();
+    logic [31:0] rdata;
+    apb_read(ADDR_DROOP_PEAK, rdata);
+  endtask
+
+  // Sets the droop level and waits until pm_droop_code shows it
+  task automatic droop_step(input int unsigned level);
+    set_droop(level);
+    repeat (PEAK_SETTLE_CYCLES) @(posedge clk);
+    if (pm_droop_code !== 6'(level)) begin
+      bench_fail($sformatf("pm_droop_code is %0d, %0d cycles after droop level %0d", pm_droop_code, PEAK_SETTLE_CYCLES, level));
+    end
+  endtask
+
+  // ===========================================================================
+  // Timed writes
+  // ===========================================================================
+
+  function automatic longint clk_phase_ps(input longint time_ps);
+    longint half_ps;
+    longint phase;
+    half_ps = longint'(period_ns * 500.0);
+    phase   = (time_ps - half_ps) % (2 * half_ps);
+    if (phase < 0) begin
+      phase = phase + 2 * half_ps;
+    end
+    return phase;
+  endfunction
+
+  function automatic longint clk_edge_distance_ps(input longint time_ps);
+    longint period_ps;
+    longint phase;
+    period_ps = 2 * longint'(period_ns * 500.0);
+    phase     = clk_phase_ps(time_ps);
+    return phase < period_ps - phase ? phase : period_ps - phase;
+  endfunction
+
+  // Waits for a pclk edge from which the next transfer may start. With match
+  // set, the edge must have the phase of the calibrated anchor.
+  task automatic find_anchor(input bit match, output longint anchor_cycle);
+    real    now_ns;
+    longint now_ps;
+    longint pclk_ps;
+    bit     found;
+    pclk_ps = longint'(PCLK_HALF_NS * 2000.0);
+    found   = 1'b0;
+    for (int unsigned edges = 1; !found; edges++) begin
+      @(posedge pclk);
+      if (edges > ANCHOR_SEARCH_EDGES) begin
+        bench_fail($sformatf("no pclk edge in %0d has a usable phase against clk", ANCHOR_SEARCH_EDGES));
+      end
+      // Through a real, because Verilator rounds $realtime inside the product
+      now_ns = $realtime;
+      now_ps = longint'(now_ns * 1000.0);
+      found  = edges >= ANCHOR_IDLE_EDGES;
+      if (match && clk_phase_ps(now_ps) != anchor_phase_ps) begin
+        found = 1'b0;
+      end
+      for (int step = 0; step <= int'(ANCHOR_EDGES); step++) begin
+        if (clk_edge_distance_ps(now_ps + step * pclk_ps) < ANCHOR_GUARD_PS) begin
+          found = 1'b0;
+        end
+      end
+      if (found && !match) begin
+        anchor_phase_ps = clk_phase_ps(now_ps);
+      end
+    end
+    anchor_cycle = cycle;
+  endtask
+
+  // First cycle in which the sensor's en or thresh pin differs from before
+  task automatic watch_config_pins();
+    logic       enable_before;
+    logic [5:0] threshold_before;
+    enable_before    = rast_sensor_pkg::enable_pin;
+    threshold_before = rast_sensor_pkg::threshold_pin;
+    pin_change_cycle = -1;
+    while (pin_change_cycle < 0) begin
+      @(negedge clk);
+      if (rast_sensor_pkg::enable_pin !== enable_before || rast_sensor_pkg::threshold_pin !== threshold_before) begin
+        pin_change_cycle = cycle;
+      end
+    end
+  endtask
+
+  // The core's write cycle, counted from the anchor, from a CONFIG write
+  // seen at the sensor pins in the cycle after it
+  task automatic calibrate_anchor(input logic [31:0] config_value);
+    longint anchor_cycle;
+    if (config_value[13:8] === rast_sensor_pkg::threshold_pin) begin
+      bench_fail("the calibration write does not change the alarm threshold");
+    end
+    find_anchor(1'b0, anchor_cycle);
+    fork
+      watch_config_pins();
+    join_none
+    apb_write(ADDR_CONFIG, config_value);
+    wait (pin_change_cycle >= 0);
+    anchor_write_offset = pin_change_cycle - 1 - anchor_cycle;
+    anchor_done_offset  = apb_done_cycle - anchor_cycle;
+    $display("anchor at clk phase %0d ps: the core takes the write %0d cycles after it, the transfer ends after %0d",
+             anchor_phase_ps, anchor_write_offset, anchor_done_offset);
+  endtask
+
+  // Cycles from a droop level to pm_droop_code
+  task automatic measure_droop_latency(input int unsigned level);
+    longint set_cycle;
+    set_droop(level);
+    set_cycle = cycle;
+    while (pm_droop_code !== 6'(level)) begin
+      @(negedge clk);
+      if (cycle - set_cycle > 8) begin
+        bench_fail($sformatf("pm_droop_code did not reach droop level %0d in 8 cycles", level));
+      end
+    end
+    droop_latency = int'(cycle - set_cycle);
+    $display("pm_droop_code follows the droop level after %0d cycles", droop_latency);
+  endtask
+
+  task automatic droop_pulse(input longint at_cycle, input int unsigned level, input int unsigned base);
+    @(negedge clk);
+    while (cycle < at_cycle) begin
+      @(negedge clk);
+    end
+    if (cycle != at_cycle) begin
+      bench_fail($sformatf("droop pulse for cycle %0d came too late", at_cycle));
+    end
+    rast_sensor_pkg::droop_level = level;
+    @(negedge clk);
+    rast_sensor_pkg::droop_level = base;
+    pulse_done = 1'b1;
+  endtask
+
+  // Mostly low levels, changing now and then, with rare spikes
+  task automatic random_droop_levels();
+    logic [31:0] level_random;
+    level_random = 32'h9E37_79B9 ^ seed;
+    while (random_levels_on) begin
+      @(negedge clk);
+      level_random = xorshift(level_random);
+      if (level_random[5:0] == 6'd0) begin
+        rast_sensor_pkg::droop_level = 16 + level_random[15:8] % 46;
+      end else if (level_random[8:6] == 3'd0) begin
+        rast_sensor_pkg::droop_level = level_random[19:16];
+      end
+    end
+  endtask
+
+  // A write in a predicted core cycle, with pm_droop_code at code for the
+  // one cycle that lies offset cycles from it and at base otherwise. Every
+  // core register is written through the same crossing, so the calibrated
+  // cycle holds for DROOP_PEAK too. A CONFIG write must change a sensor pin,
+  // which confirms the prediction each time.
+  task automatic timed_write(input logic [11:0] address,
+                             input logic [31:0] data,
+                             input int unsigned code,
+                             input int          offset,
+                             input int unsigned base);
+    longint      anchor_cycle;
+    longint      write_cycle;
+    longint      pulse_cycle;
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+
+    find_anchor(1'b1, anchor_cycle);
+    write_cycle = anchor_cycle + anchor_write_offset;
+    pulse_cycle = write_cycle + longint'(offset) - longint'(droop_latency);
+    if (pulse_cycle <= cycle + 1) begin
+      bench_fail($sformatf("timed write: the droop pulse for cycle %0d cannot be set from cycle %0d", pulse_cycle, cycle));
+    end
+    if (address == ADDR_DROOP_PEAK) begin
+      peak_timed_cycle = write_cycle;
+      peak_timed_data  = data[5:0];
+      peak_timed       = 1'b1;
+    end
+    pulse_done = 1'b0;
+    fork
+      droop_pulse(pulse_cycle, code, base);
+      if (address == ADDR_CONFIG) begin
+        watch_config_pins();
+      end
+    join_none
+
+    apb_transfer(1'b1, address, data, rdata, error, aborted);
+    if (error || aborted) begin
+      bench_fail($sformatf("timed write of %h to %s: pslverr %b, aborted %b", data, register_name(address), error, aborted));
+    end
+    if (apb_done_cycle - anchor_cycle != anchor_done_offset) begin
+      bench_fail($sformatf("timed write to %s ended %0d cycles after its anchor, the calibration %0d",
+                           register_name(address), apb_done_cycle - anchor_cycle, anchor_done_offset));
+    end
+    wait (pulse_done);
+    if (address == ADDR_CONFIG) begin
+      wait (pin_change_cycle >= 0);
+      if (pin_change_cycle != write_cycle + 1) begin
+        bench_fail($sformatf("timed CONFIG write reached the sensor pins in cycle %0d, predicted %0d",
+                             pin_change_cycle, write_cycle + 1));
+      end
+    end
+    peak_timed = 1'b0;
   endtask
 
   // ===========================================================================
@@ -793,6 +1254,7 @@ module rovuma_rast_tb;
     end
     set_droop(0);
     repeat (8) @(posedge clk);
+    check_read(ADDR_DROOP_PEAK, 32'h0);
     apb_write(ADDR_CONFIG, (ALARM_THRESHOLD << 8) | 1);
     check_read(ADDR_CONFIG, (ALARM_THRESHOLD << 8) | 1);
     repeat (8) @(posedge clk);
@@ -893,6 +1355,7 @@ module rovuma_rast_tb;
     end_case(0, cases[0].overflow);
     check_read(ADDR_STATUS, 32'h0, 32'h2);
     check_read(ADDR_THROTTLE_COUNT, 32'd1, 32'hFFFF);
+    check_read(ADDR_DROOP_PEAK, ALARM_LEVEL);
   endtask
 
   // Random output back-pressure, and an input that ends under it
@@ -968,6 +1431,9 @@ module rovuma_rast_tb;
     logic [31:0] config_value;
     bit          config_error;
     bit          config_aborted;
+    logic [31:0] peak_data;
+    bit          peak_error;
+    bit          peak_aborted;
 
     clear_case_memory();
     load_case(0, "reset_a", 0, 0);
@@ -977,10 +1443,13 @@ module rovuma_rast_tb;
     apb_write(ADDR_CONFIG, 32'h0000_3000);
     apb_write(ADDR_THROTTLE_HOLD, 32'h0000_0123);
     apb_write(ADDR_SCRATCH, 32'hC0DE_5EED);
+    apb_write(ADDR_DROOP_PEAK, 32'h0000_002A);
+    check_read(ADDR_DROOP_PEAK, 32'h0000_002A);
 
     // A slow input keeps reset_a's input stream open after its first beats leave
     set_handshakes(5, 85, 3, 10, 60);
     begin_case(0);
+    set_droop(45);
     wait (out_next >= 6);
 
     // A CONFIG read whose setup phase the slave takes while the core reset
@@ -1024,6 +1493,9 @@ module rovuma_rast_tb;
     check_error_read(ADDR_CONFIG);
     check_error_write(ADDR_THROTTLE_HOLD, 32'h0000_0005);
     check_error_read(ADDR_BLEND_COUNT);
+    check_error_read(ADDR_DROOP_PEAK);
+    check_error_write(ADDR_DROOP_PEAK, 32'h0000_0031);
+    set_droop(0);
     check_read(ADDR_SCRATCH, 32'hC0DE_5EED);
     apb_write(ADDR_SCRATCH, 32'h5EED_C0DE);
     check_read(ADDR_SCRATCH, 32'h5EED_C0DE);
@@ -1050,6 +1522,7 @@ module rovuma_rast_tb;
       bench_fail($sformatf("CONFIG read at the core reset release: pslverr %b data %h", config_error, config_value));
     end
     $display("CONFIG read in the first pclk cycle after the core reset: pslverr %b data %h", config_error, config_value);
+    check_read(ADDR_DROOP_PEAK, 32'h0);
     gs_valid_pct = 90;
 
     // Counters restarted from zero with the core
@@ -1060,6 +1533,29 @@ module rovuma_rast_tb;
     check_read(ADDR_THROTTLE_HOLD, HOLD_RESET);
     check_read(ADDR_THROTTLE_COUNT, 32'h0);
     check_read(ADDR_SCRATCH, 32'h5EED_C0DE);
+
+    // A second core reset, with a DROOP_PEAK write as the first access after it
+    set_droop(37);
+    check_peak(37);
+    @(posedge clk);
+    #(0.4 * period_ns);
+    rst_n = 1'b0;
+    set_droop(0);
+    repeat (8) @(posedge pclk);
+    check_error_read(ADDR_DROOP_PEAK);
+    @(posedge clk);
+    #(0.45 * period_ns);
+    rst_n = 1'b1;
+    apb_transfer(1'b1, ADDR_DROOP_PEAK, 32'h0000_0015, peak_data, peak_error, peak_aborted);
+    if (peak_aborted) begin
+      bench_fail("DROOP_PEAK write at the core reset release was aborted");
+    end
+    $display("DROOP_PEAK write in the first pclk cycle after the core reset: pslverr %b", peak_error);
+    if (peak_error) begin
+      check_read(ADDR_DROOP_PEAK, 32'h0);
+    end else begin
+      check_peak(6'h15);
+    end
   endtask
 
   // APB reset alone in mid-traffic and in mid-transfer
@@ -1067,6 +1563,7 @@ module rovuma_rast_tb;
     logic [31:0] config_value;
     logic [31:0] status;
     bit          alarm_expected;
+    logic [31:0] peak_value;
 
     apb_write(ADDR_SCRATCH, 32'h1357_9BDF);
     apb_write(ADDR_CONFIG, 32'h0000_1401);
@@ -1080,6 +1577,7 @@ module rovuma_rast_tb;
     begin_case(0);
     wait (in_next >= cases[0].in_count / 2);
     interrupted_write(ADDR_CONFIG, 32'h0000_2C01, -1);
+    check_read(ADDR_DROOP_PEAK, 32'd10);
     check_read(ADDR_SCRATCH, 32'h0);
     apb_write(ADDR_SCRATCH, 32'h2468_ACE0);
     check_read(ADDR_SCRATCH, 32'h2468_ACE0);
@@ -1099,6 +1597,7 @@ module rovuma_rast_tb;
     set_droop(10);
     $display("CONFIG after the interrupted write: %h", config_value);
     end_case(0, cases[0].overflow);
+    check_read(ADDR_DROOP_PEAK, 32'd30);
 
     // A STATUS write-one-to-clear cut one cycle into its access phase
     clear_case_memory();
@@ -1112,19 +1611,38 @@ module rovuma_rast_tb;
     $display("STATUS after the interrupted clear: %h", status);
     end_case(0, status[0] | cases[0].overflow);
     check_read(ADDR_SCRATCH, 32'h0);
+
+    // A DROOP_PEAK write cut at the start of its access phase, with
+    // DROOP_PEAK the first access after the release
+    clear_case_memory();
+    load_case(0, "small", 0, 0);
+    set_handshakes(90, 80, 2, 10, 40);
+    begin_case(0);
+    wait (in_next >= cases[0].in_count / 2);
+    interrupted_write(ADDR_DROOP_PEAK, 32'h0000_000C, 0);
+    apb_read(ADDR_DROOP_PEAK, peak_value);
+    if (peak_value !== 32'd30 && peak_value !== 32'd12) begin
+      bench_fail($sformatf("DROOP_PEAK reads %h after the APB reset, expected 0000001e or 0000000c", peak_value));
+    end
+    $display("DROOP_PEAK after the interrupted write: %h", peak_value);
+    apb_write(ADDR_DROOP_PEAK, 32'd0);
+    check_peak(10);
+    end_case(0, cases[0].overflow | cases[0].status_start[0]);
   endtask
 
   // Reset values, fields, access errors and counters
   task automatic run_registers();
     logic [31:0] patterns [4];
     logic [11:0] read_only [4];
-    logic [11:0] unmapped [6];
-    logic [11:0] unaligned [8];
+    logic [11:0] unmapped [9];
+    logic [11:0] unaligned [11];
+    logic [31:0] mapped_values [9];
 
     patterns  = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
     read_only = '{ADDR_ID, ADDR_TILE_COUNT, ADDR_BLEND_COUNT, ADDR_THROTTLE_COUNT};
-    unmapped  = '{12'h020, 12'h024, 12'h040, 12'h100, 12'h804, 12'hFFC};
-    unaligned = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h00A, 12'h00F, 12'h012, 12'h019};
+    unmapped  = '{12'h024, 12'h028, 12'h03C, 12'h040, 12'h060, 12'h100, 12'h804, 12'h820, 12'hFFC};
+    unaligned = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h00A, 12'h00F, 12'h012, 12'h019,
+                  12'h021, 12'h022, 12'h023};
 
     // Reset values
     check_read(ADDR_ID, ID_VALUE);
@@ -1135,15 +1653,18 @@ module rovuma_rast_tb;
     check_read(ADDR_TILE_COUNT, 32'h0);
     check_read(ADDR_BLEND_COUNT, 32'h0);
     check_read(ADDR_THROTTLE_COUNT, 32'h0);
+    check_read(ADDR_DROOP_PEAK, 32'h0);
 
     // Read-write fields
     foreach (patterns[i]) begin
       apb_write(ADDR_SCRATCH, patterns[i]);
       apb_write(ADDR_CONFIG, patterns[i]);
       apb_write(ADDR_THROTTLE_HOLD, patterns[i]);
+      apb_write(ADDR_DROOP_PEAK, patterns[i]);
       check_read(ADDR_SCRATCH, patterns[i]);
       check_read(ADDR_CONFIG, patterns[i] & CONFIG_MASK);
       check_read(ADDR_THROTTLE_HOLD, patterns[i] & HOLD_MASK);
+      check_read(ADDR_DROOP_PEAK, patterns[i] & PEAK_MASK);
     end
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
     check_read(ADDR_STATUS, 32'h0);
@@ -1153,6 +1674,8 @@ module rovuma_rast_tb;
     apb_chained = 1'b1;
     apb_write(ADDR_CONFIG, 32'h0000_1E01);
     apb_write(ADDR_THROTTLE_HOLD, 32'h0000_0077);
+    apb_write(ADDR_DROOP_PEAK, 32'h0000_0033);
+    check_read(ADDR_DROOP_PEAK, 32'h0000_0033);
     check_read(ADDR_THROTTLE_HOLD, 32'h0000_0077);
     check_read(ADDR_CONFIG, 32'h0000_1E01);
     check_read(ADDR_SCRATCH, 32'h0BAD_F00D);
@@ -1168,6 +1691,9 @@ module rovuma_rast_tb;
     check_read(ADDR_BLEND_COUNT, 32'h0);
     check_read(ADDR_THROTTLE_COUNT, 32'h0);
 
+    // Refused writes leave DROOP_PEAK
+    check_read(ADDR_DROOP_PEAK, 32'h0000_0033);
+
     // Unmapped and unaligned addresses
     foreach (unmapped[i]) begin
       check_error_read(unmapped[i]);
@@ -1181,12 +1707,200 @@ module rovuma_rast_tb;
     check_read(ADDR_CONFIG, 32'h0000_1E01);
     check_read(ADDR_THROTTLE_HOLD, 32'h0000_0077);
     check_read(ADDR_STATUS, 32'h0);
+    check_read(ADDR_DROOP_PEAK, 32'h0000_0033);
+
+    // Every word address, mapped up to DROOP_PEAK
+    mapped_values = '{ID_VALUE, 32'h0BAD_F00D, 32'h0000_1E01, 32'h0000_0077, 32'h0,
+                      32'h0, 32'h0, 32'h0, 32'h0000_0033};
+    for (int address = 0; address < 4096; address += 4) begin
+      if (address < int'(ADDR_FIRST_UNMAPPED)) begin
+        check_read(12'(address), mapped_values[address / 4]);
+      end else begin
+        check_error_read(12'(address));
+      end
+    end
+    for (int address = int'(ADDR_FIRST_UNMAPPED); address < 4096; address += 4) begin
+      check_error_write(12'(address), 32'hFFFF_FFFF);
+    end
+    foreach (mapped_values[i]) begin
+      check_read(12'(4 * i), mapped_values[i]);
+    end
 
     // Counters over a case
     play_case("small", 100, 100);
     check_read(ADDR_TILE_COUNT, cases[0].tiles);
     check_read(ADDR_BLEND_COUNT, cases[0].blends);
     check_read(ADDR_THROTTLE_COUNT, 32'h0);
+  endtask
+
+  // DROOP_PEAK tracking, enable, writes and the unmapped boundary, then
+  // random levels and transfers against the reference
+  task automatic run_droop_peak();
+    logic [31:0] patterns [4];
+    logic [11:0] aliases [6];
+    logic [31:0] step_random;
+    int unsigned reads;
+
+    patterns = '{32'hFFFF_FFFF, 32'hFFFF_FFC0, 32'hAAAA_AAAA, 32'h5555_5555};
+    aliases  = '{12'h060, 12'h0A0, 12'h120, 12'h220, 12'h420, 12'h820};
+
+    // Reset value
+    check_peak(0);
+
+    // Calibration, with the alarm threshold above every level used
+    calibrate_anchor(PEAK_CONFIG_ON);
+    if (anchor_done_offset <= anchor_write_offset) begin
+      bench_fail("the calibrated transfer ends before its core write");
+    end
+    measure_droop_latency(5);
+    check_peak(5);
+
+    // Rises and holds the highest code
+    droop_step(19);
+    check_peak(19);
+    droop_step(12);
+    droop_step(3);
+    check_peak(19);
+    droop_step(44);
+    droop_step(30);
+    check_peak(44);
+
+    // One cycle of a higher code
+    set_droop(52);
+    set_droop(10);
+    check_peak(52);
+
+    // Lower codes leave it
+    droop_step(51);
+    repeat (20) @(posedge clk);
+    check_peak(52);
+
+    // Disabled: the codes still reach the port and the value holds
+    apb_write(ADDR_CONFIG, PEAK_CONFIG_OFF);
+    droop_step(53);
+    droop_step(57);
+    droop_step(61);
+    check_peak(52);
+    droop_step(24);
+    apb_write(ADDR_CONFIG, PEAK_CONFIG_ON);
+    check_peak(52);
+    droop_step(57);
+    check_peak(57);
+
+    // A write of 0 starts a new interval
+    droop_step(9);
+    apb_write(ADDR_DROOP_PEAK, 32'd0);
+    check_peak(9);
+    droop_step(14);
+    droop_step(6);
+    check_peak(14);
+    droop_step(0);
+    apb_write(ADDR_DROOP_PEAK, 32'd0);
+    check_peak(0);
+
+    // A nonzero write
+    droop_step(5);
+    apb_write(ADDR_DROOP_PEAK, 32'd23);
+    check_peak(23);
+    droop_step(20);
+    check_peak(23);
+    droop_step(26);
+    check_peak(26);
+
+    // Bits 31:6 read 0
+    droop_step(0);
+    foreach (patterns[i]) begin
+      apb_write(ADDR_DROOP_PEAK, patterns[i]);
+      check_peak(patterns[i][5:0]);
+    end
+
+    // A write while disabled holds until a higher code comes with the sensor enabled
+    apb_write(ADDR_CONFIG, PEAK_CONFIG_OFF);
+    droop_step(50);
+    apb_write(ADDR_DROOP_PEAK, 32'd12);
+    check_peak(12);
+    droop_step(61);
+    check_peak(12);
+    droop_step(8);
+    apb_write(ADDR_CONFIG, PEAK_CONFIG_ON);
+    check_peak(12);
+    droop_step(11);
+    check_peak(12);
+    droop_step(13);
+    check_peak(13);
+
+    // Writes that meet a code in their own core cycle, and one cycle either side
+    droop_step(0);
+    apb_write(ADDR_DROOP_PEAK, 32'd0);
+    timed_write(ADDR_DROOP_PEAK, 32'd0, 41, 0, 0);
+    check_peak(41);
+    apb_write(ADDR_DROOP_PEAK, 32'd0);
+    timed_write(ADDR_DROOP_PEAK, 32'd0, 41, -1, 0);
+    check_peak(0);
+    timed_write(ADDR_DROOP_PEAK, 32'd0, 41, 1, 0);
+    check_peak(41);
+    timed_write(ADDR_DROOP_PEAK, 32'd20, 33, 0, 0);
+    check_peak(33);
+    timed_write(ADDR_DROOP_PEAK, 32'd35, 33, 0, 0);
+    check_peak(35);
+    droop_step(12);
+    timed_write(ADDR_DROOP_PEAK, 32'd5, 12, 0, 12);
+    check_peak(12);
+    droop_step(0);
+    $display("%0d DROOP_PEAK writes met a higher code in their own core cycle", same_cycle_hits);
+    if (same_cycle_hits != PEAK_TIMED_HITS) begin
+      bench_fail($sformatf("%0d DROOP_PEAK writes met a higher code in their own cycle, the test places %0d",
+                           same_cycle_hits, PEAK_TIMED_HITS));
+    end
+
+    // The enable counts from the cycle after its CONFIG write
+    apb_write(ADDR_DROOP_PEAK, 32'd0);
+    timed_write(ADDR_CONFIG, PEAK_CONFIG_OFF, 44, 0, 0);
+    check_peak(44);
+    apb_write(ADDR_CONFIG, PEAK_CONFIG_ON);
+    apb_write(ADDR_DROOP_PEAK, 32'd0);
+    timed_write(ADDR_CONFIG, PEAK_CONFIG_OFF, 44, 1, 0);
+    check_peak(0);
+    timed_write(ADDR_CONFIG, PEAK_CONFIG_ON, 44, 0, 0);
+    check_peak(0);
+    apb_write(ADDR_CONFIG, PEAK_CONFIG_OFF);
+    timed_write(ADDR_CONFIG, PEAK_CONFIG_ON, 44, 1, 0);
+    check_peak(44);
+
+    // The unmapped boundary, and word 8 with higher address bits
+    apb_write(ADDR_DROOP_PEAK, 32'd5);
+    check_error_read(ADDR_FIRST_UNMAPPED);
+    check_error_write(ADDR_FIRST_UNMAPPED, 32'hFFFF_FFFF);
+    foreach (aliases[i]) begin
+      check_error_write(aliases[i], 32'hFFFF_FFFF);
+      check_error_read(aliases[i]);
+    end
+    check_peak(5);
+
+    // Random levels with rare high spikes, and random transfers
+    random_levels_on = 1'b1;
+    fork
+      random_droop_levels();
+    join_none
+    step_random = 32'h2545_F491 ^ seed;
+    reads       = 0;
+    for (int unsigned step = 0; step < PEAK_RANDOM_STEPS; step++) begin
+      step_random = xorshift(step_random);
+      case (step_random[2:0])
+        3'd0, 3'd1: apb_write(ADDR_DROOP_PEAK, xorshift(step_random));
+        3'd2:       apb_write(ADDR_CONFIG, {PEAK_CONFIG_ON[31:1], step_random[8]});
+        default: begin
+          check_peak_reference();
+          reads = reads + 1;
+        end
+      endcase
+      repeat (step_random[12:9]) @(posedge clk);
+    end
+    random_levels_on = 1'b0;
+    droop_step(0);
+    apb_write(ADDR_CONFIG, PEAK_CONFIG_ON);
+    check_peak_reference();
+    $display("%0d random DROOP_PEAK reads, the reference allowed at most %0d values at once", reads, peak_widest);
   endtask
 
   // Design-review cases, one after another
@@ -1225,6 +1939,7 @@ module rovuma_rast_tb;
     if (pulses < 100) begin
       bench_fail($sformatf("only %0d throttle pulses, too few to cover the record phases", pulses));
     end
+    check_read(ADDR_DROOP_PEAK, 32'd50);
   endtask
 
   task automatic run_review();
@@ -1241,6 +1956,9 @@ module rovuma_rast_tb;
   // ===========================================================================
 
   initial begin : main
+    string tests [$];
+    int    test_start;
+
     period_ns = 0.938;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       $display("note: no +period_ns, clk runs at %0.3f ns", period_ns);
@@ -1276,6 +1994,27 @@ module rovuma_rast_tb;
     core_waited_max     = 0;
     window_done         = 1'b0;
     background_done     = 1'b0;
+    peak_values         = '1;
+    peak_pending        = '0;
+    peak_written        = '0;
+    peak_read_values    = '0;
+    peak_write_open     = 1'b0;
+    peak_read_open      = 1'b0;
+    peak_write_data     = '0;
+    peak_timed          = 1'b0;
+    peak_timed_cycle    = -1;
+    peak_timed_data     = '0;
+    same_cycle_hits     = 0;
+    peak_reset_cycles   = 0;
+    peak_run_cycles     = 0;
+    peak_widest         = 0;
+    anchor_phase_ps     = 0;
+    anchor_write_offset = 0;
+    anchor_done_offset  = 0;
+    droop_latency       = 0;
+    pin_change_cycle    = -1;
+    pulse_done          = 1'b0;
+    random_levels_on    = 1'b0;
     set_handshakes(100, 100);
     scan_en             = 1'b0;
     rast_sensor_pkg::droop_level = 0;
@@ -1295,19 +2034,31 @@ module rovuma_rast_tb;
     reset_all();
     check_read(ADDR_ID, ID_VALUE);
 
-    case (test_name)
-      "workload":     run_workload();
-      "alarm":        run_alarm();
-      "backpressure": run_backpressure();
-      "stall":        run_stall();
-      "overflow":     run_overflow();
-      "reset_core":   run_reset_core();
-      "reset_apb":    run_reset_apb();
-      "registers":    run_registers();
-      "review":       run_review();
-      "throttle":     run_throttle();
-      default:        bench_fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may chain tests, separated by commas
+    test_start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(test_start, i - 1));
+        test_start = i + 1;
+      end
+    end
+
+    foreach (tests[i]) begin
+      case (tests[i])
+        "workload":     run_workload();
+        "alarm":        run_alarm();
+        "backpressure": run_backpressure();
+        "stall":        run_stall();
+        "overflow":     run_overflow();
+        "reset_core":   run_reset_core();
+        "reset_apb":    run_reset_apb();
+        "registers":    run_registers();
+        "review":       run_review();
+        "throttle":     run_throttle();
+        "droop_peak":   run_droop_peak();
+        default:        bench_fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
 
     repeat (20) @(posedge clk);
     $display("%0d core-domain transfers, at most %0d wait cycles", core_transfers, core_waited_max);
