@@ -250,7 +250,7 @@ report-place:
 
 # Pictures in runs/: the floorplan for the README from the final database,
 # and the routed signal layers from the final GDS
-PICTURE_RUN ?= run 10
+PICTURE_RUN ?= run 11
 
 .PHONY: floorplan-png layout-png
 floorplan-png:

@@ -218,8 +218,8 @@ outcome on the design as it stands.
 =============================
 
 Run 09 and its sign-off left six causes in the design's layout and flow.
-Each is listed with its fix and the run that covers it (record
-``runs/10_closure_rebuild.rst``).
+Each is listed with its fix and the run that covers it (records
+``runs/10_closure_rebuild.rst`` and ``runs/11_droop_peak_eco.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -268,14 +268,16 @@ Each is listed with its fix and the run that covers it (record
      - The routed-database ECO routed every net that had guides on top of
        its own wires and left 1.46 million markers (run 08). On run 09's
        database the router then stopped on a pin of a net that was not
-       touched (DRT-1231).
+       touched (DRT-1231), and in run 10 one hold buffer's route reported
+       711,531 markers.
      - high
-     - Only new and resized cells move, only touched nets keep their
-       guides, and the route runs in a process of its own that routes an
-       untouched net again in full when the router stops on its pin.
-     - the fill stage of run 10, the ECO on run 09's database
-     - open (run 10: the route of one hold buffer reported 711,531
-       markers at 30% of its first pass and was stopped, record 10)
+     - Extraction ran in the session that wrote the router's database and
+       dropped the router's patch shapes. It now runs in a process of its
+       own, and every net keeps its guides. Only new and resized cells
+       move, and a net on which the router stops is routed again in full.
+     - ``make eco-hold-demo``; the release 1.1 ECO
+     - closed (run 11: the hold buffer and the 229-cell functional ECO
+       both routed to 0 markers, record 11)
    * - C-5
      - The lane boundary came from the plan's unit table (31,000 of
        50,000 cells).
@@ -294,3 +296,36 @@ Each is listed with its fix and the run that covers it (record
      - closed (17 min 45 s on six cores beside a detailed route,
        commit 01245b4)
 
+
+4. Changes after the RTL freeze
+===============================
+
+The RTL was frozen for release 1.0. One functional change has been made
+since, for release 1.1, because the Rovuma-RAST Interface (Section 4) now
+specifies the ``DROOP_PEAK`` register. It is applied to release 1.0's
+routed database as an ECO (record ``runs/11_droop_peak_eco.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - ID
+     - Case
+     - Severity
+     - Change
+     - Covered by
+     - Status
+   * - CH-1
+     - Software needs the highest droop code since it last looked. A
+       write that starts a new interval can fall in the same ``clk`` cycle
+       as a higher code, and a write can come while the sensor is off.
+     - medium
+     - ``DROOP_PEAK`` at 0x020 in ``rast_regs``. A higher code wins over
+       a write in the same cycle, and a write while the sensor is off
+       loads the written value. Word 8 crosses as index 0, so
+       ``rast_cdc`` is unchanged.
+     - ``test=droop_peak``, ``test=registers``, ``test=reset_core``,
+       ``test=reset_apb``, planted fault ``droop_peak_write_wins``;
+       signoff ``equiv`` and ``frozen`` on the ECO
+     - closed (run 11: the runs pass, the planted fault is caught, and
+       release 1.1 is signed off)

@@ -11,12 +11,17 @@ the tile rasterizer slice with its 18 kit SRAMs and the power team's droop
 sensor, and it is closed for 1,066 MHz at the slow corner. These notes give
 what the top level needs to place, connect, supply and time it.
 
-Every figure that depends on the layout comes from run 10, the latest
-routed database, unless it is marked run 09. The few figures that were not
-measured again on run 10 keep their run 09 value and carry that mark where
-they stand. In run 10 every ``scan_out`` port is driven through a port buffer
-(Section 8). The sign-off verdict of the block is given in the project's
-README.
+Release 1.1 is release 1.0's routed database (run 10, rebuilt bit for bit
+in run 11) with one functional ECO, the ``DROOP_PEAK`` register at 0x020
+(Rovuma-RAST Interface, Section 4). The ECO added 229 cells, removed 101,
+moved none and routed 549 nets again. Pins, outline, macros, grid and bumps
+are release 1.0's. Every figure that depends on the layout comes from run
+10 unless it is marked run 09 or run 11. Sign-off of release 1.1 (run 11)
+gave the same IR drop (VSS 10.4 mV at the sensor), clock slew (21.971 ps)
+and outline, power within 0.02 mW, and slack as Section 6 and the README
+give it, and the timing models of Section 11.2 are run 11's. In both runs
+every ``scan_out`` port is driven through a port buffer (Section 8). The
+sign-off verdict of the block is given in the project's README.
 
 1. Outline and orientation
 ==========================
@@ -475,27 +480,30 @@ The SRAMs, the sensor and the reset synchronizers are not scanned.
 
 The flow writes the chains to ``scan_chains.txt`` in the results folder,
 each with its clock, length and output gate and then one flop a line from
-``scan_in`` to ``scan_out``. The table below gives the chains of run 10.
+``scan_in`` to ``scan_out``. The table below gives the chains of release
+1.1 (run 11). The ECO put one ``DROOP_PEAK`` flop on each of chains 0, 2,
+4 and 6, which were one flop short, and the last two on chains 6 and 7.
 
 =====  ========  =====  ======================
 Chain  Clock     Flops  ``scan_out`` delivers
 =====  ========  =====  ======================
-0      ``clk``   1,271  the complement
+0      ``clk``   1,272  the pattern
 1      ``clk``   1,272  the pattern
-2      ``clk``   1,271  the complement
+2      ``clk``   1,272  the pattern
 3      ``clk``   1,272  the pattern
-4      ``clk``   1,271  the complement
+4      ``clk``   1,272  the pattern
 5      ``clk``   1,272  the pattern
-6      ``clk``   1,271  the complement
-7      ``clk``   1,272  the pattern
+6      ``clk``   1,273  the complement
+7      ``clk``   1,273  the complement
 8      ``pclk``  97     the complement
 =====  ========  =====  ======================
 
-The chains of run 10 hold 10,269 flops in all. The project's scan shift
-check shifted a pattern through every chain of run 10's final netlist with
-0 wrong bits.
+The chains of run 11 hold 10,275 flops in all, and the ``clk`` chains are
+within one flop of ceil(10,178 / 8) = 1,273. The project's scan shift check
+shifted a pattern through every chain of run 11's final netlist with 0
+wrong bits.
 
-In run 10 each ``scan_out`` port is driven by its own ``BUFx2_ASAP7_75t_L``
+In runs 10 and 11 each ``scan_out`` port is driven by its own ``BUFx2_ASAP7_75t_L``
 port buffer (``scan_out_buffer_0`` to ``scan_out_buffer_8``) behind its
 chain's output gate, and sign-off finds no port that meets logic without a
 buffer.
@@ -510,6 +518,11 @@ and pin (Section 3.1) and its own metal stack from M9 down to the sensor's
 M5 pins, which shares no shape with VDD or VSS. The core's M8 and M9 keep
 1 um clear of the sensor on every side. The sensor's outputs are
 registered inside the block, so no port path passes through it.
+
+From release 1.1 the register ``DROOP_PEAK`` (0x020) keeps the highest
+droop code seen while ``CONFIG`` bit 0 is set, so the power manager's
+software can read the worst droop of an interval over APB and write 0 to
+start the next one (Rovuma-RAST Interface, Section 4). It adds no port.
 
 No cell lies within 2 um of the sensor, which has a placement halo of that
 width, and block routing is blocked on M1 to M4 over its footprint, so no
@@ -562,7 +575,10 @@ File                              Content
 ================================  ============================================
 ``rovuma_rast.gds``               GDS of the routed slice, as sign-off read it
 ``rovuma_rast.lef``               abstract with M7 strips and supply pins on M9
-``rovuma_rast_{ss,tt,ff}.lib``    timing model, functional mode, one per corner
+``rovuma_rast_{ss,tt,ff}_late``   late timing model (``.lib``), functional
+                                  mode, one per corner, read with ``-max``
+``rovuma_rast_{ss,tt,ff}_early``  early timing model (``.lib``), read with
+                                  ``-min``
 ``rovuma_rast.v``                 final netlist
 ``rovuma_rast_pg.v``              final netlist with VDD, VSS and VDDA, and the
                                   physical cells, for top-level LVS
@@ -606,95 +622,95 @@ along their track where they overlap and neither widened nor moved.
 11.2 Timing model
 -----------------
 
-Each corner's model is written in a session with that corner alone, in
-functional mode, from the stand-alone functional constraints with the
-routed clock tree propagated and sign-off's parasitics. With several
-corners loaded, the fast view would take the slow clock-to-output and hide
-hold misses at the top level. The ports' driving cells are left out while
-the model is written, because the model would otherwise count each driver
-into the arcs of its port, and the top level drives the pins with its own
-cells. Each model holds a setup and hold check from every input to ``clk``
-or ``pclk``, a table of delay against load from the clock to every output,
-and the clock tree's insertion delay (``min_clock_tree_path`` and
-``max_clock_tree_path``). No port path passes through the sensor, so the
-model holds none of its arcs, and the sensor's own views (Section 11.4)
-serve flat timing.
+Each corner has a late model and an early model, measured from the block's
+flat timing with sign-off's parasitics, the routed clock tree propagated
+and the sign-off derates of 5% (late paths and clocks by 1.05, early by
+0.95). The late model is read with ``read_liberty -max`` and the early one
+with ``read_liberty -min``, and the top level sets the block instance's
+own derate to 1.0, because the derates are already in the arcs. Each model
+holds a setup and a hold check from every timed input to ``clk`` or
+``pclk``, a table of clock-to-output delay and output slew against clock
+slew and load for every output, and the clock tree's insertion delay. The
+input checks are tabled against clock slew and data slew (5 to 320 ps), the
+outputs against clock slew and load (1 to 64 fF). The resets are modelled
+as setup arcs against their ``set_max_delay`` bound. The scan ports and the
+five unread ``gs_data`` bits have pins and no arcs. Each corner's models
+are written in a session with that corner alone, since with several
+corners loaded the fast view would take the slow clock-to-output.
 
-Two limits of the model follow from how OpenSTA writes it. It carries no
-on-chip-variation derate, because every derate is set aside while the
-model is written, so its slack is higher than the flat design's by up to
-5% of the paths it stands for. Its output arcs hold the late delay alone,
-which is taken for hold as well, so hold at the outputs is optimistic by
-the spread between the longest and the shortest path to the port and is
-not usable. The top level therefore keeps 47 ps (5% of the core period) of
-margin on setup and hold at the block's inputs and on setup at its
-outputs while it times with the model, times hold at the block's outputs
-with the flat netlist, SPEF and SDC, and signs off flat.
+Every check and clock-to-output delay of the models carries 4 ps of
+pessimism. The top level drives each block pin into its whole capacitance
+as one lumped load, while flat timing drives the routed pin net through
+its resistance, and without the margin the models were up to 3.2 ps
+optimistic at single ports (``HANDOFF_MODEL_MARGIN`` in
+``flow/handoff/handoff.mk``).
 
-Each corner's model is held against the flat design. It is timed as the
-one cell of a wrapper with the flat design's port constraints (budgets,
-drivers, loads, uncertainty and derates), with each port delay referred to
-the reference register's clock arrival at that corner, and each port's
-worst slack is compared with the flat design's. A port whose model slack
-is more than 47 ps above the flat slack fails, except for hold at the
-outputs, which is shown and not judged. The table below gives the result
-for run 10 (slack in ps). The difference is model minus flat for the worst
-port of each group, and the largest difference at any one port stands
-beside it.
+Each corner's pair of models is held against the flat design. The models
+are read as the one cell of a wrapper with the flat design's port
+constraints, and at every port the model's worst setup and hold slack must
+lie between 10 ps below and 2 ps above the flat design's. ``make handoff``
+fails otherwise, and ``make handoff-bad`` shows the check failing on a slow
+late model whose first setup arc is 100 ps shorter. The table below gives
+the result for release 1.1, run 11 (slack in ps). Flat and Model are the
+worst port of each group, and Highest and Lowest are the largest and
+smallest difference, model minus flat, at any one port of the group.
 
-=====  =======  ======  =====  ======  ======  ==========  =======
-Group  Ports    Corner  Check  Flat    Model   Difference  Largest
-=====  =======  ======  =====  ======  ======  ==========  =======
-gs     input    SS      setup  45.6    85.8    +40.2       +41.5
-gs     input    SS      hold   70.2    89.2    +19.0       +27.1
-gs     output   SS      setup  253.4   260.3   +6.9        +6.9
-gs     output   SS      hold   153.1   246.8   +93.7       +93.7
-px     input    SS      setup  167.6   194.4   +26.8       +26.8
-px     input    SS      hold   68.4    92.7    +24.3       +24.3
-px     output   SS      setup  21.4    28.0    +6.6        +8.2
-px     output   SS      hold   86.0    184.0   +98.0       +317.7
-apb    input    SS      setup  1853.4  1883.6  +30.2       +30.2
-apb    input    SS      hold   52.7    63.5    +10.8       +14.0
-apb    output   SS      setup  2295.8  2302.8  +7.0        +7.1
-apb    output   SS      hold   86.9    90.5    +3.6        +34.8
-pm     output   SS      setup  181.9   188.6   +6.7        +7.1
-pm     output   SS      hold   119.6   129.3   +9.7        +16.2
-gs     input    TT      setup  197.2   226.1   +28.9       +28.9
-gs     input    TT      hold   39.6    52.7    +13.1       +19.1
-gs     output   TT      setup  341.1   344.5   +3.5        +3.5
-gs     output   TT      hold   103.7   169.0   +65.3       +65.3
-px     input    TT      setup  270.8   290.9   +20.2       +20.2
-px     input    TT      hold   42.7    59.3    +16.6       +16.6
-px     output   TT      setup  158.2   161.4   +3.3        +4.5
-px     output   TT      hold   58.6    125.6   +67.0       +225.5
-apb    input    TT      setup  2046.7  2068.0  +21.2       +21.2
-apb    input    TT      hold   31.7    38.7    +7.0        +9.2
-apb    output   TT      setup  2354.4  2358.8  +4.3        +4.4
-apb    output   TT      hold   57.6    60.5    +2.9        +25.6
-pm     output   TT      setup  255.2   258.4   +3.3        +3.6
-pm     output   TT      hold   81.8    89.8    +8.0        +13.1
-gs     input    FF      setup  278.3   300.8   +22.5       +22.5
-gs     input    FF      hold   20.4    30.7    +10.3       +14.4
-gs     output   FF      setup  390.2   392.0   +1.8        +1.8
-gs     output   FF      hold   75.0    121.9   +46.9       +46.9
-px     input    FF      setup  326.3   342.4   +16.1       +16.1
-px     input    FF      hold   25.6    38.1    +12.6       +12.6
-px     output   FF      setup  232.4   234.0   +1.5        +2.8
-px     output   FF      hold   42.6    92.0    +49.3       +174.2
-apb    input    FF      setup  2155.7  2171.8  +16.2       +16.2
-apb    input    FF      hold   18.6    23.6    +4.9        +6.8
-apb    output   FF      setup  2386.7  2389.5  +2.8        +2.9
-apb    output   FF      hold   40.4    42.4    +2.0        +19.0
-pm     output   FF      setup  297.3   298.8   +1.6        +1.9
-pm     output   FF      hold   59.0    65.4    +6.3        +11.1
-=====  =======  ======  =====  ======  ======  ==========  =======
+=======  ======  =====  ======  =====  ======  ======  =======  ======  =======
+Group    Ports   Count  Corner  Check  Flat    Model   Highest  Lowest  Verdict
+=======  ======  =====  ======  =====  ======  ======  =======  ======  =======
+gs       input   161    SS      setup  45.9    44.2    -1.6     -4.6    PASS
+gs       input   161    SS      hold   69.7    65.8    -0.9     -4.1    PASS
+gs       output  1      SS      setup  237.0   232.2   -4.8     -4.8    PASS
+gs       output  1      SS      hold   153.4   151.9   -1.5     -1.5    PASS
+px       input   1      SS      setup  167.5   165.9   -1.6     -1.6    PASS
+px       input   1      SS      hold   68.3    64.4    -3.9     -3.9    PASS
+px       output  144    SS      setup  21.4    16.5    -4.8     -4.8    PASS
+px       output  144    SS      hold   85.6    84.1    -1.5     -1.5    PASS
+apb      input   47     SS      setup  1850.6  1848.1  -2.4     -2.5    PASS
+apb      input   47     SS      hold   41.7    38.3    -3.2     -3.5    PASS
+apb      output  34     SS      setup  2306.2  2302.0  -4.2     -4.2    PASS
+apb      output  34     SS      hold   86.8    84.5    -2.2     -2.2    PASS
+pm       output  8      SS      setup  181.0   176.2   -4.8     -4.8    PASS
+pm       output  8      SS      hold   119.3   117.8   -1.5     -1.5    PASS
+presetn  input   1      SS      setup  915.1   910.8   -4.3     -4.3    PASS
+rst_n    input   1      SS      setup  907.1   902.8   -4.3     -4.3    PASS
+gs       input   161    TT      setup  197.5   194.9   -2.4     -6.1    PASS
+gs       input   161    TT      hold   39.1    35.1    -0.8     -4.3    PASS
+gs       output  1      TT      setup  332.0   327.2   -4.8     -4.8    PASS
+gs       output  1      TT      hold   104.1   101.8   -2.3     -2.3    PASS
+px       input   1      TT      setup  270.7   268.3   -2.4     -2.4    PASS
+px       input   1      TT      hold   42.6    38.4    -4.2     -4.2    PASS
+px       output  144    TT      setup  158.2   153.3   -4.8     -4.8    PASS
+px       output  144    TT      hold   58.2    55.9    -2.3     -2.3    PASS
+apb      input   47     TT      setup  2051.7  2048.7  -3.0     -3.0    PASS
+apb      input   47     TT      hold   23.5    19.8    -3.6     -3.8    PASS
+apb      output  34     TT      setup  2359.4  2355.2  -4.2     -4.2    PASS
+apb      output  34     TT      hold   57.5    54.6    -2.9     -2.9    PASS
+pm       output  8      TT      setup  254.5   249.7   -4.8     -4.8    PASS
+pm       output  8      TT      hold   81.6    79.3    -2.3     -2.3    PASS
+presetn  input   1      TT      setup  922.6   918.3   -4.3     -4.3    PASS
+rst_n    input   1      TT      setup  917.9   913.4   -4.5     -4.5    PASS
+gs       input   161    FF      setup  278.7   276.0   -2.6     -5.9    PASS
+gs       input   161    FF      hold   19.9    15.5    -1.2     -4.7    PASS
+gs       output  1      FF      setup  383.9   378.8   -5.1     -5.1    PASS
+gs       output  1      FF      hold   75.3    72.8    -2.5     -2.5    PASS
+px       input   1      FF      setup  326.3   323.7   -2.6     -2.6    PASS
+px       input   1      FF      hold   25.5    20.8    -4.7     -4.7    PASS
+px       output  144    FF      setup  232.4   227.3   -5.1     -5.1    PASS
+px       output  144    FF      hold   42.3    39.8    -2.5     -2.5    PASS
+apb      input   47     FF      setup  2162.9  2159.5  -3.3     -3.4    PASS
+apb      input   47     FF      hold   11.6    7.8     -3.8     -3.9    PASS
+apb      output  34     FF      setup  2389.4  2385.2  -4.2     -4.2    PASS
+apb      output  34     FF      hold   40.2    37.0    -3.2     -3.2    PASS
+pm       output  8      FF      setup  296.8   291.7   -5.1     -5.1    PASS
+pm       output  8      FF      hold   58.8    56.3    -2.5     -2.5    PASS
+presetn  input   1      FF      setup  925.7   921.4   -4.3     -4.3    PASS
+rst_n    input   1      FF      setup  922.9   918.5   -4.4     -4.4    PASS
+=======  ======  =====  ======  =====  ======  ======  =======  ======  =======
 
-Every judged port passes in run 10. The largest differences at one port
-are 41.5 ps for setup and 27.1 ps for hold, both at the ``gs_`` inputs at
-the slow corner. Hold at the outputs is up to 317.7 ps optimistic at one
-``px_`` port at the slow corner, where the shortest and the longest path
-from the clock differ most. ``make handoff`` fails when a later model
-exceeds the guard band at any judged port.
+Every port passes at every corner, hold at the outputs included. The
+worst difference is 6.1 ps below flat timing, at a ``gs_`` input at the
+typical corner.
 
 11.3 Constraints
 ----------------

@@ -154,6 +154,27 @@ means that the stage was not reached or the figure was not measured.
      - 0 (router); signoff drc, lvs and routing pass
      - 11,817
      - 92,283
+   * - 11 release 1.0 rebuilt
+     - 91b79cc
+     - commit 365282f's own flow and sign-off in a work tree
+     - +11.1 (func, SS)
+     - 0 (func)
+     - func and shift met (+11.8 at FF)
+     - --
+     - 0 (router); signoff drc, lvs and routing pass
+     - 11,817
+     - 92,283
+   * - 11 release 1.1 ECO
+     - 2957192
+     - DROOP_PEAK patched into release 1.0's routed database, ECO route
+       (0 markers on the fifth pass), sign-off and release bars
+     - +10.8 (func, SS)
+     - 0 (func)
+     - func and shift met (+7.3 at FF)
+     - --
+     - 0 (router); signoff drc, lvs and routing pass
+     - 11,829
+     - 92,411
 
 From run 08 on, slack is sign-off's, from wires extracted from the routed
 layout, at the slow corner unless named.
@@ -186,8 +207,12 @@ The runs that decided something have a record of their own:
   the sensor pin row left free by the grid, the derived scan-chain bound,
   the measured lane boundary, the ECO stage and its route, the rebuild,
   sign-off, DRC on more windows, and the release.
+- ``11_droop_peak_eco.rst``: release 1.0 rebuilt from its commit, the
+  DROOP_PEAK patch, the ECO route and the cause of the earlier marker
+  storms, release 1.1's sign-off, the timing models and the fill stage's
+  repair on release 1.0.
 
-The pictures are generated from run 10's final database and GDS.
+The pictures are generated from run 11's final database and GDS (release 1.1).
 ``floorplan.png`` (``make floorplan-png``, ``flow/floorplan_png.py``)
 shows the SRAMs by unit, the sensor with its keep-out, cell density by
 unit and the pins by interface. ``layout.png`` (``make layout-png``,

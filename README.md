@@ -9,91 +9,117 @@ finished tiles as 128-bit RGBA8 beats. It is one flat ASAP7 block with 18
 kit SRAMs and a black-box droop sensor, built for 1,066 MHz at the slow
 corner (SS, 0.63 V, 100 C).
 
-![Floorplan of run 10: SRAMs by unit, sensor keep-out, cell density by unit, pins by interface](runs/floorplan.png)
+![Floorplan of run 11: SRAMs by unit, sensor keep-out, cell density by unit, pins by interface](runs/floorplan.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is run 10's layout, built in a clean clone from the floorplan
-on at the RTL of commit 91b79cc, with the flow of commits a806bed to
-bfebc2b (record `runs/10_closure_rebuild.rst`, section 1). It is
-**signed off**: `signoff run signoff/rovuma_rast.toml --record` on that
-build gave
+Release 1.1 is release 1.0's routed database with one functional ECO: the
+`DROOP_PEAK` register at 0x020, which keeps the highest droop code seen
+while the sensor is enabled, since the core reset or the last write
+(Interface, Section 4). It was made as a patch of the layout, not a new
+placement, in run 11 (record `runs/11_droop_peak_eco.rst`). It is **signed
+off**: on run 11's build, `signoff run signoff/rovuma_rast.toml` and
+`signoff run signoff/rovuma_rast.toml --release` both gave
 
 ```
-SIGNOFF PASS rovuma_rast: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS rovuma_rast: 31 passed; not applicable: antenna, rebuilt, levels
 ```
 
-Setup and hold are met in both modes (func and shift) at the slow, typical
-and fast corners, static IR drop is within 2% on every rail, and DRC, LVS,
-routing, equivalence, gate-level simulation, crossings, power and clock
-checks pass. The lock is not applicable inside the build clone, and
-`signoff lock` passes in the project tree. The project's own checks
-(`make check-floorplan checks-final`) all pass on the same database, and
-`signoff/pending` is empty. The release bars (`signoff run
-signoff/rovuma_rast.toml --release`, same build) also passed:
-`SIGNOFF PASS rovuma_rast: 28 passed`.
+with the `[frozen]` check against release 1.0's database, equivalence with
+the new RTL's netlist, setup and hold in both modes at SS, TT and FF, and
+the planted-fault check. The project's own checks (`make checks-final`)
+all pass on the same database, `signoff lock` passes, and
+`signoff/pending` is empty.
+
+### What changed since 1.0
+
+- RTL: `DROOP_PEAK` in `rast_regs`, the address decode in `rast_apb` on
+  `apb_paddr[5:2]` (word 8 crosses the unchanged register crossing as
+  index 0), and one connection in `rovuma_rast`. It is the one RTL change
+  since the freeze at 91b79cc, for the new register of the specification
+  (design review, section 4).
+- Testbench: a `droop_peak` run with a cycle-true reference that hits and
+  counts the write that falls in the same cycle as a higher code, reset
+  runs that access the register first after each reset, and the planted
+  fault `tb/faults/droop_peak_write_wins.patch`.
+- Flow: `make base` rebuilds release 1.0 from its own commit, and
+  `make eco` patches it (`flow/eco/`). Extraction in the ECO's session
+  dropped the router's patch shapes, which caused the ECO routes' marker
+  storms of runs 08 to 10; it now runs in a process of its own.
+- Hand-off: a late and an early timing model per corner, with the
+  sign-off derates, held within 2 ps above and 10 ps below flat timing at
+  every port.
+
+### The ECO
+
+| Figure | Run 11 |
+|---|---|
+| Registers whose next state changed | 37 (31 existing, proved by SAT against the old cones, and 6 new) |
+| Cells added / removed / moved / resized | 229 / 101 / 0 / 0 (signoff `frozen`) |
+| Nets routed again | 549 |
+| Detailed route | 525, 136, 134, 2, 0 markers on passes 0 to 4, 28.3 GB |
+| Setup, func, SS | +11.1 ps before, +10.8 ps after |
+| Hold, func, FF | +11.8 ps before, +7.3 ps after |
+| Scan chains | 1,272 and 1,273 flops, at most ceil(10,178 / 8) = 1,273 |
 
 ## Targets and results
 
-The table gives the specification's targets and the figures of run 10,
-the rebuild from the floorplan at commit a806bed to bfebc2b (RTL of commit
-91b79cc). Sign-off figures come from `signoff run
-signoff/rovuma_rast.toml` on run 10's layout; the run record is
-`runs/10_closure_rebuild.rst`.
+The table gives the specification's targets and the figures of release
+1.1, run 11. Sign-off figures come from `signoff run
+signoff/rovuma_rast.toml` on run 11's build.
 
-| Target | Specification | Run 10 | Source |
+| Target | Specification | Run 11 | Source |
 |---|---|---|---|
-| Clock, setup | 938 ps at SS, 5% OCV, 28 ps uncertainty | WNS +11.1 ps at SS, +159.8 ps at TT, +233.5 ps at FF (func); shift +343.2 ps at SS; TNS 0 | signoff slack |
-| Hold, func | not negative at every corner | +39.0 ps at SS, +25.4 ps at TT, +11.8 ps at FF | signoff slack |
-| Hold, shift | not negative at every corner | +39.0 ps at SS, +25.4 ps at TT, +11.8 ps at FF | signoff slack |
-| Blend rate | at least 90% of `LANES` blends per cycle | 98% (`FIGURE blend_rate_pct`) | signoff bench |
-| Alarm to closed lane gates | at most 4 cycles | 2 cycles (`FIGURE alarm_latency_cycles`) | signoff bench |
-| Outline | 1.3 : 1, 52% starting utilization, die at most 31,800 um2 | die 202.9 x 156.6 um (31,779 um2), core 200.1 x 154.4 um, 52.1% at placement | signoff goals, floorplan check |
-| SLVT share | at most 28% of cells | 9.1% (8,438 of 92,283 cells) | SLVT share check |
-| Size | 100,000 cells at most | 79,898 at synthesis, 92,283 routed | signoff size |
+| Clock, setup | 938 ps at SS, 5% OCV, 28 ps uncertainty | WNS +10.8 ps at SS, +160.3 ps at TT, +233.5 ps at FF (func); shift +256.1 ps at SS; TNS 0 | signoff slack |
+| Hold, func and shift | not negative at every corner | +23.9 ps at SS, +15.3 ps at TT, +7.3 ps at FF | signoff slack |
+| Blend rate | at least 90% of `LANES` blends per cycle | 98% | signoff bench |
+| Alarm to closed lane gates | at most 4 cycles | 2 cycles | signoff bench |
+| Outline | 1.3 : 1, 52% starting utilization, die at most 31,800 um2 | release 1.0's: die 202.9 x 156.6 um (31,779 um2), 52.1% at placement | signoff goals, floorplan check |
+| SLVT share | at most 28% of cells | 9.2% (8,492 of 92,411 cells) | SLVT share check |
+| Size | 100,000 cells at most | 82,350 at synthesis, 92,411 routed | signoff size |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff mutants |
-| Coverage | 90% of lines and branches | 99.3% of lines, 97.3% of branches | signoff coverage |
-| Gate-level simulation | every run, random and all-ones starts | 24 of 24 items pass on the synthesized and final netlists | signoff gatesim |
-| Leader-pixel test | no missed contributor | 0 missed of 219,616 leader pixels | `python3 -m model.sweep_leader` |
-| Static IR drop | at most 2% on VDD, VSS, VDDA, with 3 mW a single-port and 2 mW a two-port SRAM | VDD 1.06% (7.4 mV), VSS 1.49% (10.4 mV, at the sensor), VDDA 0.30% (2.1 mV), at 79.84 mW | signoff ir |
-| Electrical | Liberty's slew and capacitance limits, buffered ports | met, every port buffered | signoff electrical |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.1% of branches | signoff coverage |
+| Gate-level simulation | every run, random and all-ones starts | 24 of 24 items pass | signoff gatesim |
+| Static IR drop | at most 2% on VDD, VSS, VDDA | VSS 1.487% (10.4 mV, at the sensor), at 79.86 mW | signoff ir |
+| Electrical | Liberty's limits, buffered ports | met, every port buffered | signoff electrical |
 | Clock slew | 60 ps at TT | 22.0 ps | signoff clocks |
 | Sensor keep-out | no cell within 2 um, no block routing below M5 over it | 0 cells, 0 nets | keep-out check |
-| M7 share | one track in three free, block shapes 0.032 um | no shape on a reserved track or off-track, all 0.032 um; 14.5% of block tracks used; the same on the abstract | M7 share check, on the database and the abstract |
+| M7 share | one track in three free, block shapes 0.032 um | no shape on a reserved track, all 0.032 um; 14.8% of block tracks | M7 share check |
 | Quiet rail | VDDA apart from VDD and VSS, own bump | 0 shapes touching, 1 VDDA pin on M9 | quiet-rail check |
-| DRC, LVS, routing | no marker | pass; DRC also on four other window samples (record 10, section 5) | signoff drc, lvs, routing |
-| Scan | nine chains, clk chains within one flop | eight clk chains of 1,271 and 1,272 flops (at most 1,272), pclk chain of 97; every chain shifts with 0 wrong bits | floorplan check, scan shift check |
+| DRC, LVS, routing | no marker | pass | signoff drc, lvs, routing |
+| Scan | nine chains, clk chains within one flop | clk chains of 1,272 and 1,273, pclk chain of 97, 0 wrong bits through every chain | floorplan check, scan shift check |
+| Timing model | within +2 / -10 ps of flat at every port | -0.8 to -6.1 ps at SS, TT and FF | `make handoff`, model check |
 
-## Open items
+## What is closed and what is open
 
-These stay open and are written down in the run record and the
-integration notes.
+Closed in 1.1:
 
-- **ECO route.** The fill stage's ECO is on and had nothing to repair in
-  run 10 once its hold margin was 5 ps. With its first margin of 10 ps it
-  added one hold buffer, and its route reported 711,531 markers 30% into
-  the router's first pass and was stopped; the cause was not found. A
-  repair would stop the build at that route, since the route must end with
-  no marker (record 10, section 3; review finding C-4).
-- **Timing model.** OpenSTA writes the Liberty model without the 5%
-  derates, so its slack at the block's inputs is up to 41.5 ps higher than
-  flat timing's, and its output arcs make hold at the outputs up to
-  317.7 ps optimistic. The top level keeps a 47 ps guard band on boundary
-  paths and times output hold flat (`doc/integration.rst`, Section 11.2).
-  The model is not within a few picoseconds of flat timing.
-- **DRC coverage.** Sign-off's DRC judges 68 of the die's 336 windows.
-  Four more samples were run with other seeds: seeds 2 to 5
-  each passed with 0 judged markers (record 10, section 5). The samples may
-  overlap, and no run judged every window.
-- **Rebuild.** Commit c87a888 moved the supply connection of the nine
-  `scan_in` buffers from the clock-tree stage to placement after run 10
-  had placed the block; run 10 was not rebuilt to show that nothing else
-  changes.
+- **ECO route** (review finding C-4). The functional ECO routed to 0
+  markers with only the nets whose pins changed rerouted, and the fill
+  stage's hold repair on release 1.0, with the 10 ps margin that gave one
+  buffer in run 10, routed that buffer to 0 markers (record 11, section
+  6).
+- **Timing model.** Late and early models per corner meet the bound at
+  every port; the 47 ps guard band is gone from the integration notes.
+- **Rebuild.** Release 1.0 was rebuilt from commit 365282f in run 11 and
+  signed off with the same figures as run 10 (record 11, section 1).
+
+Open:
+
+- **DRC coverage.** Sign-off's DRC judges 68 of the die's 336 windows; on
+  release 1.1 only the default sample was run.
+- **New synthesis and the outline.** The 1.1 RTL synthesizes to 82,350
+  cells, against 79,898 for 1.0, because the whole block is mapped again.
+  The release keeps 1.0's outline through the ECO, but CI's fresh layout
+  of the 1.1 RTL sizes its core from the new netlist and comes out at
+  205.4 x 157.7 um, over the die-area goal of 31,800 um2. A new layout from
+  scratch would need the core sized to the goal.
+- **Bench and the new logic.** No drawn mutant falls in the new logic;
+  seven hand-made faults were each caught, and one is the planted fault.
 - **Margins and estimates.** VSS drop at the sensor is 10.4 of 14 mV. The
   kit SRAMs have typical views only, so SRAM timing at the slow and fast
-  corners and all SRAM power figures are estimates. The vectorless power
-  per corner in the integration notes is about three times sign-off's
-  workload figure at TT (242 against 79.84 mW) and serves only to compare corners.
+  corners and all SRAM power figures are estimates. The timing models
+  carry 4 ps of pessimism on every arc (integration notes, Section 11.2).
 
 ## Tools
 
@@ -113,43 +139,55 @@ lock,design,bench,coverage,mutants`, the flow from synthesis to global
 placement with its constraint, macro and supply checks, `signoff run
 --early` on the placed database, and the floorplan and scan check. The
 flow half starts first, and the checks after placement run side by side.
-On a clean clone with an empty HOME, pinned to six of the machine's cores
-beside a detailed-routing run, it took 17 min 45 s (commit 01245b4). The CI
-placement leaves out the timing-driven passes, so its slack is not the
-design's.
+On a clean clone with an empty HOME, beside a detailed-routing run, it took
+8 min 51 s (commit 1531a5c, run 11). The CI placement lays out the current
+RTL from scratch and leaves out the timing-driven passes, so its slack and
+outline are not the release's.
 
 ## Rebuild and hand-off
 
-`make signoff` builds every result from a clean checkout (synthesis to GDS,
-about three hours at eight threads, 80 minutes of it in detailed routing),
-checks that the sign-off feed points equal the flow's bump map, writes
-the sign-off views of the kit SRAMs (`make macro-views`: the kit's Liberty
-without its placeholder power, so that each SRAM counts once, with the
-specification's 3 or 2 mW; timing unchanged), runs `signoff run
-signoff/rovuma_rast.toml` into `build/signoff/rovuma_rast`, and then the
-project's own checks of the routed layout (`make checks-final`: floorplan
-and scan chains, sensor keep-out, M7 share, quiet rail, SLVT share, scan
-shift through every chain). `make checks-bad` shows each own check failing
-on a spoiled copy.
+`make signoff` builds release 1.1 from a clean checkout. It runs `make
+base`, which checks out release 1.0's commit 365282f in a work tree under
+`build/base-1.0` and builds it there at eight threads (synthesis to GDS
+took 70 minutes in run 11), synthesizes the current RTL (`make
+eco-synth`), and applies the ECO (`make eco`: `flow/eco/patch.py`, then
+`flow/eco/functional.tcl` and the final views, about 35 minutes). The ECO
+is redone only when the content of its inputs changes (`eco_inputs.sha256`
+in its results folder). `make signoff` then checks that the sign-off feed
+points equal the bump map, writes the sign-off views of the kit SRAMs
+(`make macro-views`: the kit's Liberty without its placeholder power, so
+that each SRAM counts once, with the specification's 3 or 2 mW), runs
+`signoff run signoff/rovuma_rast.toml` into `build/signoff/rovuma_rast`,
+and the project's own checks of the routed layout (`make checks-final`:
+floorplan and scan chains, sensor keep-out, M7 share, quiet rail, SLVT
+share, scan shift through every chain). `make checks-bad` shows each own
+check failing on a spoiled copy.
 
-The fill stage's hook (`flow/post_route_eco.tcl`) is the routed-database
-ECO. It extracts the routed wires, and repairs what misses its margins
-(setup 5 ps, hold 10 ps, slew, capacitance, scan port buffers, clock pin
-slew). Only new and resized cells move, only their nets are routed again,
-and the route runs in a process of its own (`flow/eco_route.tcl`), which
-must end with no marker.
+Release 1.0 stays buildable: `make base-signoff` runs its own `make
+signoff` in the work tree, which is how run 11 rebuilt and signed it off.
+A layout of the current RTL from scratch is `make route FLOW_VARIANT=base`.
 
-`make handoff` then writes the hand-off views into `build/handoff/` with
-a manifest (GDS, LEF abstract, Liberty model per corner, netlists with and
-without supplies, SPEF, stand-alone SDC per mode, sensor views and their
-reports), and `make floorplan-png layout-png` draws the pictures in
-`runs/`. `doc/integration.rst` gives the top level what it needs to
-place, connect, supply and time the block.
+The fill stage's hook (`flow/post_route_eco.tcl`) is the timing ECO of a
+fresh layout. It measures the routed wires, and repairs what misses its
+margins (setup 5 ps, hold 5 ps, slew, capacitance, scan port buffers,
+clock pin slew). Only new and resized cells move, only their nets are
+routed again, and the route runs in a process of its own
+(`flow/eco_route.tcl`), which must end with no marker. `make
+eco-hold-demo` runs it on release 1.0's routed database with the 10 ps
+hold margin that gave one hold buffer (record 11, section 6).
+
+`make handoff` then writes the hand-off views of release 1.1 into
+`build/handoff/` with a manifest (GDS, LEF abstract, late and early
+Liberty models per corner, netlists with and without supplies, SPEF,
+stand-alone SDC per mode, sensor views and their reports), and `make
+floorplan-png layout-png` draws the pictures in `runs/`.
+`doc/integration.rst` gives the top level what it needs to place, connect,
+supply and time the block.
 
 ## RTL freeze
 
-The RTL is frozen at commit 91b79cc: every file under `rtl/` is as that
-commit left it. No run since the first full pass (run 08) has called for
-an RTL change: their misses lay in the layout and the flow. A later RTL
-change needs a reason from a report, a review finding or a failing test,
-named in its commit message.
+The RTL was frozen at commit 91b79cc for release 1.0. The one change
+since is `DROOP_PEAK` for release 1.1 (commit 2957192), made because the
+specification added the register; it is applied to the layout only as the
+ECO. A later RTL change needs a reason from a report, a review finding or
+a failing test, named in its commit message.
