@@ -10,7 +10,7 @@ Release 1.1 adds the ``DROOP_PEAK`` register (Rovuma-RAST Interface,
 Section 4) as a functional ECO on release 1.0's routed database. Run 11
 rebuilt release 1.0 from its own commit, patched it, routed only the patch,
 and signed off the result. All of it ran on one 15-core machine at eight
-threads, beside the helpers' bench and hand-off work.
+threads, beside bench and hand-off runs.
 
 1. Release 1.0 rebuilt
 ======================
