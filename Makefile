@@ -4,7 +4,7 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES    ?= 8
-FLOW_VARIANT ?= eco
+FLOW_VARIANT ?= spare
 OPENROAD     ?= openroad
 
 SHELL       := /bin/bash
@@ -35,10 +35,11 @@ synth:
 	$(ORFS) synth
 
 core-size: synth
-	$(MAKE) --no-print-directory $(RESULTS)/core_size.mk
+	$(MAKE) --no-print-directory $(RESULTS)/core_size.txt
 
-$(RESULTS)/core_size.mk: $(RESULTS)/1_synth.odb flow/core_size.tcl
-	RESULTS_DIR=$(RESULTS) TAP_CELL_NAME=TAPCELL_ASAP7_75t_L $(OPENROAD) -exit -no_init -no_splash flow/core_size.tcl
+$(RESULTS)/core_size.txt: $(RESULTS)/1_synth.odb flow/core_size.tcl flow/outline.mk
+	RESULTS_DIR=$(RESULTS) OUTLINE=flow/outline.mk TAP_CELL_NAME=TAPCELL_ASAP7_75t_L \
+	  $(OPENROAD) -exit -no_init -no_splash flow/core_size.tcl
 
 floorplan: core-size
 	$(ORFS) floorplan
@@ -49,9 +50,12 @@ place: floorplan
 route: place
 	$(ORFS) route
 
-# In the release variant the final database is the ECO's (below). Another
-# variant, for example FLOW_VARIANT=base, lays out the RTL from scratch.
-ifeq ($(FLOW_VARIANT),eco)
+# In the release variant the final database is the spare ECO's (below).
+# FLOW_VARIANT=eco gives release 1.1, and another variant, for example
+# FLOW_VARIANT=base, lays out the RTL from scratch.
+ifeq ($(FLOW_VARIANT),spare)
+final: spares
+else ifeq ($(FLOW_VARIANT),eco)
 final: eco
 else
 final: route
@@ -132,6 +136,55 @@ eco: base eco-synth
 	fi
 
 # -----------------------------------------------------------------------------
+# Release 1.2: spare clusters on release 1.1's database
+# -----------------------------------------------------------------------------
+
+# flow/eco/add_spares.tcl removes the fill, legalizes the clusters with
+# every released cell locked and routes their tie nets. The netlist stays
+# release 1.1's.
+SPARE_RESULTS := $(WORK_HOME)/results/asap7/rovuma_rast/spare
+SPARE_LOGS    := $(WORK_HOME)/logs/asap7/rovuma_rast/spare
+SPARE_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+  FLOW_VARIANT=spare NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+SPARE_INPUTS   = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc \
+  flow/spares.tcl flow/eco/add_spares.tcl flow/eco_common.tcl flow/eco_route.tcl \
+  flow/eco_extract.tcl flow/config.mk
+
+.PHONY: spares
+spares: eco
+	mkdir -p $(SPARE_RESULTS) $(SPARE_LOGS)
+	sha256sum $(SPARE_INPUTS) | sed 's|$(CURDIR)/||' >$(SPARE_RESULTS)/spare_inputs.sha256.new
+	if cmp -s $(SPARE_RESULTS)/spare_inputs.sha256.new $(SPARE_RESULTS)/spare_inputs.sha256 \
+	    && test -f $(SPARE_RESULTS)/6_final.gds; then \
+	  echo "spare ECO inputs unchanged, $(SPARE_RESULTS)/6_final.odb stands"; \
+	else \
+	  rm -f $(SPARE_RESULTS)/spare_inputs.sha256 $(SPARE_RESULTS)/6_*; \
+	  cp $(ECO_RESULTS)/6_final.sdc $(SPARE_RESULTS)/5_route.sdc && \
+	  cp $(ECO_RESULTS)/scan_chains.txt $(ECO_RESULTS)/bump_map.txt $(SPARE_RESULTS)/ && \
+	  env ECO_BASE_ODB=$(ECO_RESULTS)/6_final.odb \
+	    $(SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/add_spares.tcl RUN_LOG_NAME_STEM=6_spares && \
+	  $(SPARE_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  mv $(SPARE_RESULTS)/spare_inputs.sha256.new $(SPARE_RESULTS)/spare_inputs.sha256; \
+	fi
+
+# Slack changes of the spare ECO in each mode, traced to the paths and to
+# the wires that the router moved (flow/eco/trace_slack.tcl)
+TRACE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=2 DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: trace-spares
+trace-spares:
+	for mode in func shift; do \
+	  env TRACE_BEFORE_ODB=$(ECO_RESULTS)/6_final.odb TRACE_BEFORE_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    TRACE_AFTER_ODB=$(SPARE_RESULTS)/6_final.odb TRACE_AFTER_SPEF=$(SPARE_RESULTS)/6_final.spef \
+	    TRACE_SDC=$(CURDIR)/constraints/rovuma_rast_$$mode.sdc TRACE_SDC_LAST=1 \
+	    TRACE_REPORT=$(SPARE_RESULTS)/trace_slack_$$mode.txt \
+	    $(TRACE_ORFS) FLOW_VARIANT=spare run RUN_SCRIPT=$(CURDIR)/flow/eco/trace_slack.tcl \
+	    RUN_LOG_NAME_STEM=trace_slack_$$mode || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
 # The fill stage's repair on release 1.0's routed database
 # -----------------------------------------------------------------------------
 
@@ -141,11 +194,19 @@ eco: base eco-synth
 # eco_hold.
 HOLD_DEMO_RESULTS := $(WORK_HOME)/results/asap7/rovuma_rast/eco_hold
 
-.PHONY: eco-hold-demo
+.PHONY: eco-hold-demo trace-hold-demo
 eco-hold-demo: base
 	mkdir -p $(HOLD_DEMO_RESULTS)
 	cp $(BASE_RESULTS)/5_route.odb $(BASE_RESULTS)/5_route.sdc $(HOLD_DEMO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco_hold ECO_HOLD_MARGIN=10 do-6_1_fill
+
+# The demonstration's slack changes in the flow's own session, with the
+# scan budgets of the fill stage
+trace-hold-demo:
+	env TRACE_BEFORE_ODB=$(BASE_RESULTS)/5_route.odb TRACE_BEFORE_SPEF=$(BASE_RESULTS)/6_1_eco.spef \
+	  TRACE_AFTER_ODB=$(HOLD_DEMO_RESULTS)/6_1_fill.odb TRACE_AFTER_SPEF=$(HOLD_DEMO_RESULTS)/6_1_eco.spef \
+	  TRACE_SDC=$(BASE_RESULTS)/5_route.sdc TRACE_SCAN_BUDGETS=1 TRACE_REPORT=$(HOLD_DEMO_RESULTS)/trace_slack.txt \
+	  $(TRACE_ORFS) FLOW_VARIANT=eco_hold run RUN_SCRIPT=$(CURDIR)/flow/eco/trace_slack.tcl RUN_LOG_NAME_STEM=trace_slack
 
 # -----------------------------------------------------------------------------
 # CI: synthesis to global placement
@@ -219,9 +280,9 @@ signoff: final macro-views
 	$(MAKE) --no-print-directory -k checks-final $(RELEASE_CHECKS) || status=1; \
 	exit $$status
 
-# The ECO keeps release 1.0's floorplan, and its chains are traced on the
-# final database.
-RELEASE_CHECKS = $(if $(filter eco,$(FLOW_VARIANT)),FLOORPLANNED=$(BASE_RESULTS)/2_floorplan.odb PLACED=$(RESULTS)/6_final.odb)
+# The ECOs keep release 1.0's floorplan, and their chains are traced on
+# the final database.
+RELEASE_CHECKS = $(if $(filter eco spare,$(FLOW_VARIANT)),FLOORPLANNED=$(BASE_RESULTS)/2_floorplan.odb PLACED=$(RESULTS)/6_final.odb)
 
 # Sign-off's views of the kit SRAMs: the kit's Liberty without its
 # placeholder power, so that each macro counts with the specification's

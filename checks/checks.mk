@@ -16,7 +16,7 @@ CHAINS        = $(RESULTS)/scan_chains.txt
 
 .PHONY: checks-placed checks-final checks-bad
 .PHONY: check-floorplan check-keepout check-m7-share check-quiet-rail check-slvt-share
-.PHONY: check-scan-shift check-scan-shift-placed check-four-state
+.PHONY: check-scan-shift check-scan-shift-placed check-four-state check-spares
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -25,6 +25,7 @@ CHAINS        = $(RESULTS)/scan_chains.txt
 checks-placed: check-floorplan check-scan-shift-placed check-four-state
 
 checks-final: check-floorplan check-keepout check-m7-share check-quiet-rail check-slvt-share check-scan-shift
+checks-final: check-spares
 
 check-floorplan:
 	FLOORPLAN_ODB=$(FLOORPLANNED) PLACED_ODB=$(PLACED) SCAN_CHAINS=$(CHAINS) \
@@ -53,6 +54,9 @@ check-scan-shift-placed:
 check-four-state:
 	$(PYTHON_EXE) checks/four_state_sim.py --work $(CHECKS)/four_state
 
+check-spares:
+	ODB=$(FINAL) SCAN_CHAINS=$(CHAINS) $(RUN_CHECK) checks/spare_check.tcl
+
 # -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
@@ -60,9 +64,9 @@ check-four-state:
 # Each target spoils one thing in a copy and succeeds only when the check
 # fails on it.
 checks-bad: bad-floorplan bad-keepout bad-m7-share bad-quiet-rail bad-slvt-share
-checks-bad: bad-scan-chains bad-scan-shift bad-four-state
+checks-bad: bad-scan-chains bad-scan-shift bad-four-state bad-spares bad-core-size
 .PHONY: bad-floorplan bad-keepout bad-m7-share bad-quiet-rail bad-slvt-share
-.PHONY: bad-scan-chains bad-scan-shift bad-four-state
+.PHONY: bad-scan-chains bad-scan-shift bad-four-state bad-spares bad-core-size
 
 $(BAD):
 	mkdir -p $@
@@ -154,3 +158,53 @@ bad-scan-shift: | $(BAD)
 bad-four-state:
 	! $(PYTHON_EXE) checks/four_state_sim.py --work $(BAD)/four_state \
 	  --model tests/cases/four_state_unknown_sensor.v
+
+# Two copies: cluster 39, in the open east half, removed with its tie net,
+# and one input of spare_5_nand20 left open. The dont_touch flags of a cell
+# and of its net are cleared for the change and set again.
+bad-spares: | $(BAD)
+	printf '%s\n' 'read_db $(FINAL)' 'set block [ord::get_db_block]' \
+	  'set net [$$block findNet spare_39_low]' \
+	  '$$net setDoNotTouch 0' \
+	  'foreach inst [$$block getInsts] {' \
+	  '  if { [string match spare_39_* [$$inst getName]] } {' \
+	  '    $$inst setDoNotTouch 0' \
+	  '    odb::dbInst_destroy $$inst' \
+	  '  }' \
+	  '}' \
+	  'odb::dbNet_destroy $$net' \
+	  'write_db $(BAD)/spare_cluster.odb' >$(BAD)/spare_cluster.tcl
+	$(RUN_CHECK) $(BAD)/spare_cluster.tcl
+	! ODB=$(BAD)/spare_cluster.odb SCAN_CHAINS=$(CHAINS) \
+	  $(RUN_CHECK) checks/spare_check.tcl >$(BAD)/spare_cluster.log
+	grep '^FAIL  spare_clusters ' $(BAD)/spare_cluster.log
+	grep '^FAIL  spare_reach ' $(BAD)/spare_cluster.log
+	printf '%s\n' 'read_db $(FINAL)' 'set block [ord::get_db_block]' \
+	  'set inst [$$block findInst spare_5_nand20]' \
+	  'set net [$$block findNet spare_5_low]' \
+	  '$$inst setDoNotTouch 0' \
+	  '$$net setDoNotTouch 0' \
+	  'foreach iterm [$$inst getITerms] {' \
+	  '  if { [$$iterm isInputSignal] } { $$iterm disconnect; break }' \
+	  '}' \
+	  '$$inst setDoNotTouch 1' \
+	  '$$net setDoNotTouch 1' \
+	  'write_db $(BAD)/spare_input.odb' >$(BAD)/spare_input.tcl
+	$(RUN_CHECK) $(BAD)/spare_input.tcl
+	! ODB=$(BAD)/spare_input.odb SCAN_CHAINS=$(CHAINS) \
+	  $(RUN_CHECK) checks/spare_check.tcl >$(BAD)/spare_input.log
+	grep '^FAIL  spare_inputs_tied ' $(BAD)/spare_input.log
+
+# The outline's core 5 % smaller each way, on a copy of the synthesized
+# netlist so that the flow's core_size.txt stands. The ECO variants have
+# no synthesis of their own and take release 1.1's.
+SYNTHESIZED = $(if $(filter eco spare,$(FLOW_VARIANT)),$(WORK_HOME)/results/asap7/rovuma_rast/eco,$(RESULTS))/1_synth.odb
+
+bad-core-size: | $(BAD)
+	mkdir -p $(BAD)/core_size
+	cp $(SYNTHESIZED) $(BAD)/core_size/
+	awk '$$1 == "export" && $$2 == "CORE_AREA" { $$6 = $$4 + 0.95 * ($$6 - $$4); $$7 = $$5 + 0.95 * ($$7 - $$5) } { print }' \
+	  flow/outline.mk >$(BAD)/core_size/outline.mk
+	! RESULTS_DIR=$(BAD)/core_size OUTLINE=$(BAD)/core_size/outline.mk TAP_CELL_NAME=TAPCELL_ASAP7_75t_L \
+	  $(RUN_CHECK) flow/core_size.tcl >$(BAD)/core_size/core_size.log 2>&1
+	grep 'FLW-0969' $(BAD)/core_size/core_size.log

@@ -438,10 +438,14 @@ proc loads { net } {
   return $found
 }
 
+# Spare flops are tied off, apart from the chains and the clock tree
 set domain [dict create]
 set source [dict create]
 set unscanned {}
 foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    continue
+  }
   set master [master_of $inst]
   if { [regexp {^(DFF|SDFL)} $master] && ![regexp {^DFFASRHQNx1_} $master] } {
     lappend unscanned [$inst getName]

@@ -40,11 +40,11 @@ set block [ord::get_db_block]
 # Only the cones of the flops' SI, CLK and SE pins and of scan_out are kept.
 # With SE high a scan flop ignores D, and a clock gate ignores ENA, so the
 # logic behind them cannot change a shift and is left out to keep the run
-# to a few minutes at full size.
+# to a few minutes at full size. Spare flops are on no chain and go too.
 set keep [dict create]
 set pending {}
 foreach inst [$block getInsts] {
-  if { [regexp {^SDFH} [[$inst getMaster] getName]] } {
+  if { [regexp {^SDFH} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
     dict set keep [$inst getName] 1
     foreach pin {SI CLK SE} {
       lappend pending [[$inst findITerm $pin] getNet]
@@ -75,8 +75,15 @@ while { [llength $pending] > 0 } {
     }
   }
 }
+
+# The spare clusters' cells and tie nets are dont_touch, which odb will not
+# disconnect. The flags are cleared here, in memory only.
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if { ![dict exists $keep [$inst getName]] } {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
 }

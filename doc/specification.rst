@@ -595,12 +595,21 @@ Chains     Clock     Length                                       Run 09
 9.1 Outline
 -----------
 
-The core is sized from the synthesized netlist at 52% starting
-utilization (cells and macros over the core) and a width-to-height ratio
-of 1.3, by the flow's own script. The synthesized netlist at the RTL
-freeze gives a core of 200.1 um by 154.4 um inside a die of 202.932 um by
-156.6 um (31,779 um2), and the die area may not exceed 31,800 um2. The
-plan's estimate of 170 um by 131 um assumed 6,300 um2 of cells.
+The die is 202.932 um by 156.6 um (31,779 um2) and the core is inset by
+1.404 um on the east and west sides and 1.08 um on the north and south
+sides, which gives a core of 200.124 um by 154.44 um. This is the outline
+of release 1.0, which the top level has placed, and every later layout of
+the block keeps it. The die area may not exceed 31,800 um2.
+
+The flow reads the outline from one file. Before the floorplan, the flow
+computes the starting utilization of the synthesized netlist in this core
+(cells with their scan twins, taps and macros over the core area) and
+stops if it is over 0.54. Release 1.0 started at 0.520 and its routed
+layout ended at 0.559, so the flow's scan, tree, repair and ECO cells
+add about four points. A start of 0.54 therefore ends near the placer's
+target density of 0.58, at which release 1.0 was placed and routed. The
+netlist of release 1.1 starts at 0.530, and the spare clusters add 0.0075
+after global placement.
 
 9.2 Macro placement
 -------------------
@@ -687,6 +696,88 @@ At the plan's power estimate of 40 mW of macros and 20 to 30 mW of logic,
 the block draws 2.7 to 3.1 W/mm2. The limit of 2% static drop is 14 mV at
 0.7 V, and it is shared with the top level, whose own drop adds to the
 block's.
+
+9.6 Spare cells
+---------------
+
+Spare cells let a late logic change be made in the metal layers alone. They
+stand in clusters, and each cluster holds the cells listed below. Logic
+cells are RVT at drive 1 or more. Each drives 40 um of wire and two loads
+(7.5 fF) within 38 to 85 ps at the slow corner, a small share of the
+938 ps period, so a spare can reach a fix a few tens of um away. The flop
+is the block's scan flop, so a later ECO can also put it on a chain.
+
+================  =====  =========================================================
+Cell              Count  Use in this block
+================  =====  =========================================================
+``NAND2x1``       2      address decode in ``rast_apb`` and register write
+                         enables in ``rast_regs``, the commonest late fix
+``NOR2x1``        1      active-low reset and enable terms
+``INVx2``         2      polarity of an enable or reset, and the select of
+                         the ``AO22x1`` mux
+``AOI21x1``,      1, 1   an enable with a forcing term, such as a lane clock-gate
+``OAI21x1``              enable (reset term OR work AND NOT throttle)
+``AOI22x1``,      1, 1   two-term merges of the register read mux and of the
+``OAI22x1``              FIFO-full and stall terms
+``AO22x1``        1      2:1 select, for a read-data bit or a hold-or-update
+                         choice such as ``DROOP_PEAK``
+``XOR2x1``,       1, 1   compares of the alarm threshold and the FIFO pointers,
+``XNOR2x1``              and parity
+``BUFx4f``        1      repeater on a long enable (the stall reaches several
+                         hundred loads), or hold delay
+``SDFHx1`` (LVT)  1      a new state bit, such as a sticky status flag or a
+                         register that retimes a fix
+``TIELOx1``       1      holds every spare input of the cluster low
+================  =====  =========================================================
+
+A cluster is 15 cells and 1.91 um2. Cluster centres stand on a checkerboard
+of 14 um pitch, so every point of the core lies within 14 um (Manhattan) of
+a centre. A grid point that falls in a macro moves to the nearest row, and
+where rows beside a macro or the core's edge are still out of reach, one
+more cluster goes to the point that reaches the most of them. The
+remaining 6 um of the 20 um reach is left for the spread of a cluster's
+cells once they are legalized. Every point of the standard-cell area must
+lie within 20 um of every cell of one complete cluster. Late changes are
+likeliest where the control of the block meets software and the sensor,
+so one more cluster stands at each of these places, found from the
+registers there.
+
+================================  =================================================
+Place                             Reason
+================================  =================================================
+APB bridge, register file and     every register change ends here, as
+crossing                          ``DROOP_PEAK`` did in release 1.1
+droop control                     alarm threshold and throttle hold rules
+lane clock gates (one per lane)   the gate enable terms, which the design review
+                                  changed once (DR-1)
+test unit push registers          FIFO push and mark logic
+test unit stall registers         stall fan-out and FIFO-full thresholds
+================================  =================================================
+
+Every spare input is tied low to the cluster's tie cell, so no input
+floats and none draws crossbar current, and every output is left open.
+The flop's clock, data and scan pins are tied in the same way, so it is on
+no scan chain and not on the clock tree. Spares are named
+``spare_K_TYPEN`` (cluster K), the tie cell ``spare_K_tie`` and its net
+``spare_K_low``, so that an ECO finds them by name. The gates, tie cells
+and tie nets are dont_touch. The flop is not, because a dont_touch flop
+stops the clock tree builder. Its pins are all on the dont_touch tie net
+and its output is open, so it lies on no timing path that repair could
+change and on no clock net. No spare goes in the sensor keep-out.
+
+The table below gives the cost of the 122 clusters of release 1.2 (run
+12). Leakage is summed over the spare cells from the kit's Liberty views.
+The spares switch no net, so they add no dynamic power.
+
+========================  ===============================================
+Item                      Release 1.2
+========================  ===============================================
+Cells                     1,830 (1.94% of the 94,241 cells other than
+                          fill and taps)
+Area                      233 um2, 0.75% of the core
+Starting utilization      0.0075 added
+Leakage                   0.52 uW at TT, 5.1 uW at SS
+========================  ===============================================
 
 10. Budgets
 ===========

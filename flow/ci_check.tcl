@@ -31,15 +31,58 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
+# The spare flops' clock pins are on their clusters' tie nets, so they are
+# listed as unclocked. A listed pin is dropped only when a tie cell drives
+# its net and STA sees it constant, and the count line goes with the last.
+proc tied_constant {name} {
+  set iterm [[ord::get_db_block] findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ni {CORE_TIELOW CORE_TIEHIGH}} {
+    return 0
+  }
+  return [expr {[sta::pin_sim_logic_value [get_pins $name]] in {0 1}}]
+}
+
+proc report_unclocked {header pins} {
+  if {[llength $pins]} {
+    fail "check_setup: $header"
+    foreach pin $pins {
+      fail "check_setup:   $pin"
+    }
+  }
+}
+
 # In shift mode OpenSTA passes no edge through a clock gate whose test enable
 # is held at 1, so unconstrained endpoints are judged in functional mode.
 if {$mode eq "func"} {
   tee -variable setup_log -quiet "check_setup -verbose -unconstrained_endpoints -no_clock -loops"
+  set header ""
+  set unclocked {}
+  set tied 0
   foreach line [split $setup_log "\n"] {
-    if {[string trim $line] ne ""} {
+    if {[string trim $line] eq ""} continue
+    if {$header ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+      if {[tied_constant $pin]} {
+        incr tied
+      } else {
+        lappend unclocked $pin
+      }
+      continue
+    }
+    report_unclocked $header $unclocked
+    set header ""
+    set unclocked {}
+    if {[regexp {unclocked register/latch pin} $line]} {
+      set header $line
+    } else {
       fail "check_setup: $line"
     }
   }
+  report_unclocked $header $unclocked
+  puts "CI-CHECK $mode: $tied unclocked pins tied to a constant by a tie cell"
 }
 
 # -----------------------------------------------------------------------------

@@ -72,10 +72,9 @@ export ADDER_MAP_FILE     =
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The die and core come from flow/core_size.tcl, which reads the synthesized
-# netlist. Without that file the floorplan stops for want of a size.
-CORE_SIZE_FILE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/core_size.mk
--include $(CORE_SIZE_FILE)
+# Every layout has release 1.0's outline. flow/core_size.tcl checks the
+# starting utilization that the netlist gives in it.
+include $(FLOW_DIR)/outline.mk
 
 # The platform sets MAKE_TRACKS with '=', which the override outlasts.
 override MAKE_TRACKS      = $(FLOW_DIR)/make_tracks.tcl
@@ -95,6 +94,7 @@ export MACRO_ROWS_HALO_Y = 1
 
 export PLACE_DENSITY                 = 0.58
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place_spares.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
@@ -145,6 +145,14 @@ export ECO_FILL_CELLS        = $(FILL_CELLS)
 export ECO_ANTENNA_ROUNDS    = 5
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Clusters that the spare ECO may add where legalization spread a cluster
+# beyond the reach of some point
+export SPARE_ROUNDS = 10
+
+# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 
@@ -156,11 +164,12 @@ export SKIP_REPORT_METRICS = 1
 
 STAGE_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 
-$(STAGE_DIR)/2_1_floorplan.odb:       $(CORE_SIZE_FILE) $(MAKE_TRACKS) $(POST_FLOORPLAN_TCL) $(LAYER_PARASITICS_FILE)
+$(STAGE_DIR)/2_1_floorplan.odb:       $(FLOW_DIR)/outline.mk $(MAKE_TRACKS) $(POST_FLOORPLAN_TCL) $(LAYER_PARASITICS_FILE)
 $(STAGE_DIR)/2_2_floorplan_macro.odb: $(FLOW_DIR)/bump_map.tcl
 $(STAGE_DIR)/2_4_floorplan_pdn.odb:   $(FLOW_DIR)/bump_map.tcl $(POST_PDN_TCL)
 $(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(STAGE_DIR)/3_2_place_iop.odb:       $(PRE_IO_PLACEMENT_TCL)
+$(STAGE_DIR)/3_3_place_gp.odb:        $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/spares.tcl
 $(STAGE_DIR)/4_1_cts.odb:             $(PRE_CTS_TCL) $(POST_CTS_TCL) $(RAST_SDC)
 $(STAGE_DIR)/5_1_grt.odb:             $(PRE_GLOBAL_ROUTE_TCL)
 $(STAGE_DIR)/6_1_fill.odb:            $(POST_DENSITY_FILL_TCL) $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_extract.tcl

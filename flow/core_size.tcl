@@ -1,10 +1,25 @@
 # =============================================================================
-# core_size.tcl : die and core from the synthesized area
+# core_size.tcl : starting utilization in the fixed outline
 # =============================================================================
 
 read_db $::env(RESULTS_DIR)/1_synth.odb
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
+
+# Ceiling of the starting utilization (Specification, Outline)
+set ceiling 0.54
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+set stream [open $::env(OUTLINE)]
+set text [read $stream]
+close $stream
+if { ![regexp -line {^export CORE_AREA *= *([0-9.]+) +([0-9.]+) +([0-9.]+) +([0-9.]+) *$} $text -> core_x0 core_y0 core_x1 core_y1] } {
+  utl::error FLW 968 "no CORE_AREA in $::env(OUTLINE)"
+}
+set core_width  [expr { $core_x1 - $core_x0 }]
+set core_height [expr { $core_y1 - $core_y0 }]
 
 # -----------------------------------------------------------------------------
 # Synthesized area, cells and macros
@@ -35,50 +50,39 @@ foreach inst [$block getInsts] {
   }
 }
 
-# -----------------------------------------------------------------------------
-# Core at the starting utilization and aspect ratio
-# -----------------------------------------------------------------------------
+# The tap rule puts one at each row end and about one every 25 um along a
+# row, and the spare clusters join after global placement.
+set row_height 0.270
+set rows       [expr { round($core_height / $row_height) }]
+set tap_area   [expr { $rows * (2 + ceil($core_width / 25.0)) * [area_of [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]] }]
 
-set utilization 0.52
-set aspect      1.3
-set row_height  0.270
-set site_width  0.054
-
-# The core is a whole number of row pairs high, so that it starts and ends
-# on the same rail, and a whole number of sites wide.
-# Taps and end caps also count towards the starting utilization. The tap
-# rule puts one at each row end and about one every 25 um along a row, and
-# the count follows the core, so three rounds settle it.
-set tap_area  [area_of [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]]
-set tap_count 0
-for {set round 0} {$round < 3} {incr round} {
-  set used_area   [expr {$cell_area + $scan_area + $macro_area + $tap_count * $tap_area}]
-  set core_area   [expr {$used_area / $utilization}]
-  set row_pairs   [expr {round(sqrt($core_area / $aspect) / (2 * $row_height))}]
-  set core_height [expr {2 * $row_pairs * $row_height}]
-  set sites       [expr {round($core_area / $core_height / $site_width)}]
-  set core_width  [expr {$sites * $site_width}]
-  set tap_count   [expr {2 * $row_pairs * (2 + ceil($core_width / 25.0))}]
+source [file join [file dirname [info script]] spares.tcl]
+set spare_area 0.0
+foreach {type master_name count} $::spare_mix {
+  set spare_area [expr { $spare_area + $count * [area_of [[ord::get_db] findMaster $master_name]] }]
 }
-
-# The margins keep the die at the same aspect ratio as the core.
-set margin_y [expr {4 * $row_height}]
-set margin_x [expr {26 * $site_width}]
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set spare_area [expr { $spare_area + [area_of [[ord::get_db] findMaster $::spare_tie_master]] }]
 
 # -----------------------------------------------------------------------------
-# Make fragment
+# Utilization
 # -----------------------------------------------------------------------------
 
-set out [open $::env(RESULTS_DIR)/core_size.mk w]
-puts $out "# Written by flow/core_size.tcl from 1_synth.odb"
-puts $out [format "# cells %.1f um2, scan %.1f um2, taps %.1f um2, macros %.1f um2, utilization %.3f" \
-  $cell_area $scan_area [expr {$tap_count * $tap_area}] $macro_area \
-  [expr {$used_area / ($core_width * $core_height)}]]
-puts $out [format "export DIE_AREA  = 0 0 %.3f %.3f" $die_width $die_height]
-puts $out [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin_x $margin_y \
-  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set used_area   [expr { $cell_area + $scan_area + $tap_area + $macro_area }]
+set utilization [expr { $used_area / ($core_width * $core_height) }]
+
+set out [open $::env(RESULTS_DIR)/core_size.txt w]
+puts $out "# Written by flow/core_size.tcl from 1_synth.odb and $::env(OUTLINE)"
+puts $out [format "core           %.3f x %.3f um" $core_width $core_height]
+puts $out [format "cells          %.1f um2" $cell_area]
+puts $out [format "scan           %.1f um2" $scan_area]
+puts $out [format "taps           %.1f um2" $tap_area]
+puts $out [format "macros         %.1f um2" $macro_area]
+puts $out [format "utilization    %.3f (ceiling %.3f)" $utilization $ceiling]
+puts $out [format "spare cluster  %.2f um2 each, not counted above" $spare_area]
 close $out
 
-puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "core %.3f x %.3f um, starting utilization %.3f, ceiling %.3f" \
+  $core_width $core_height $utilization $ceiling]
+if { $utilization > $ceiling } {
+  utl::error FLW 969 [format "starting utilization %.3f is over the ceiling of %.3f" $utilization $ceiling]
+}

@@ -6,44 +6,25 @@ include = ["signoff/rovuma_rast.limits.toml", "signoff/rovuma_rast.power.toml"]
 design  = "design.json"
 patience = 4
 
-# Release 1.1 is release 1.0's database with the functional ECO
-# (`make eco`), and its netlist is the new RTL's synthesis.
+# Release 1.2 is release 1.1's database with spare clusters added by a
+# placement ECO (`make spares`). The spares carry no function, so the
+# netlist stays release 1.1's synthesis.
 [files]
 synth = "build/flow/results/asap7/rovuma_rast/eco/1_2_yosys.v"
-odb   = "build/flow/results/asap7/rovuma_rast/eco/6_final.odb"
-gds   = "build/flow/results/asap7/rovuma_rast/eco/6_final.gds"
+odb   = "build/flow/results/asap7/rovuma_rast/spare/6_final.odb"
+gds   = "build/flow/results/asap7/rovuma_rast/spare/6_final.gds"
 
 # =============================================================================
 # ECO
 # =============================================================================
 
-# The ECO starts from release 1.0's routed database, rebuilt by `make base`
-# from its own commit, and may change only what the new register needs.
+# The spare ECO starts from release 1.1's routed database as `make eco`
+# rebuilds it, and may only add the clusters and route their tie nets.
 [frozen]
-start  = "build/base-1.0/build/flow/results/asap7/rovuma_rast/base/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 adds DROOP_PEAK as a functional ECO on release 1.0's placed and routed database; the cells under except are the old fan-in gates of the registers whose next state the change alters (u_apb.state, u_apb.apb_pslverr, u_cdc.request_q, core_index, core_write, core_wdata, apb_rdata[5:0]), left without loads once their cones were copied from the new netlist and swept (flow/eco/patch.py lists them in 6_eco_patch.txt)"
-
-# The 101 gates that the patch sweeps from release 1.0's database
-except = [
-  "_143328_", "_143327_", "_144383_", "_144382_", "_127697_", "_127696_",
-  "_127700_", "_127699_", "_127702_", "_127701_", "_127704_", "_127703_",
-  "_127706_", "_127705_", "_127708_", "_127707_", "_127710_", "_127709_",
-  "_127712_", "_127711_", "_127714_", "_127713_", "_144385_", "_144384_",
-  "_127684_", "_127683_", "_127686_", "_127685_", "_127689_", "_127688_",
-  "_127691_", "_127690_", "_127694_", "_127693_", "_127717_", "_127716_",
-  "_144381_", "_144380_", "_127674_", "_127673_", "_127681_", "_127680_",
-  "place12511", "_127864_", "_127863_", "_127862_", "_127861_", "_127860_",
-  "_127859_", "_127870_", "_127869_", "_127868_", "_127867_", "_127866_",
-  "_127865_", "_127876_", "_127875_", "_127874_", "_127873_", "_127872_",
-  "_127871_", "_127882_", "_127881_", "_127880_", "_127879_", "_127878_",
-  "_127877_", "_127891_", "_127890_", "_127889_", "_127888_", "_127887_",
-  "_127886_", "_127885_", "_127884_", "_127883_", "_127902_", "_127901_",
-  "_127900_", "_127899_", "_127898_", "_127896_", "_127895_", "_127894_",
-  "_127893_", "_127892_", "_144681_", "_144680_", "_144679_", "_144678_",
-  "_144677_", "_144676_", "_127670_", "_127669_", "_127668_", "_127667_",
-  "_144400_", "_144399_", "_144398_", "_144397_", "_144396_",
-]
+start  = "build/flow/results/asap7/rovuma_rast/eco/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.2 adds spare-cell clusters to release 1.1's placed and routed database as a placement ECO: the clusters are legalized into free sites with every released cell locked, and only their tie nets are new. The clock_tree item counts every added flop, so the 122 spare flops are listed under except: each has its clock, data and scan pins on its cluster's tie net and is on no clock net, which the project's spare check confirms"
+except = ["spare_*_flop0"]
 
 # =============================================================================
 # Macros
@@ -172,6 +153,20 @@ reason = "the log-opacity table reads only the opacity's exponent and top five m
 name  = "droop_peak_write_wins"
 patch = "tb/faults/droop_peak_write_wins.patch"
 fails = "bench:run/test=droop_peak"
+
+# =============================================================================
+# Gate bench
+# =============================================================================
+
+# The testbench with a check bound to every lane clock gate, which fails a
+# run when a gated clock has an edge while every lane is idle. It reaches
+# inside the design, so it stays out of design.json's bench, which also
+# runs on netlists.
+[[extra_bench]]
+top      = "rovuma_rast_tb"
+files    = ["tb/rast_sensor_pkg.sv", "tb/rast_tb_pkg.sv", "tb/rast_tb_port_checks.sv",
+            "tb/rovuma_rast_tb.sv", "tb/rast_tb_gate_bind.sv"]
+plusargs = ["+test=review"]
 
 # =============================================================================
 # Scan, which the flow adds
