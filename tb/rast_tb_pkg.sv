@@ -1,5 +1,5 @@
 // =============================================================================
-// rast_tb_pkg.sv : testbench failure reporting
+// rast_tb_pkg.sv : testbench failure reporting and gate state
 // =============================================================================
 
 package rast_tb_pkg;
@@ -8,6 +8,11 @@ package rast_tb_pkg;
   timeprecision 1ps;
 
   bit failed = 1'b0;
+
+  // Lane clock gates. The main sequence raises lanes_idle over windows in
+  // which no lane has work, and each bound gate check counts itself.
+  bit          lanes_idle = 1'b0;
+  int unsigned gate_cells = 0;
 
   // Only the first failure is reported, so BENCH FAIL stays the last bench
   // line. The caller is parked, because $finish takes effect only at the end

@@ -1,5 +1,5 @@
 // =============================================================================
-// rast_tb_port_checks.sv : port rules in reset and in functional mode
+// rast_tb_port_checks.sv : port and lane clock-gate rules
 // =============================================================================
 
 module rast_tb_port_checks (
@@ -119,6 +119,35 @@ module rast_tb_port_checks (
 
     if (scan_en === 1'b0 && scan_out !== 9'd0) begin
       bench_fail($sformatf("scan_out is %b with scan_en low", scan_out));
+    end
+  end
+
+endmodule
+
+// =============================================================================
+// Lane clock gates
+// =============================================================================
+
+// The gate bench binds this check to every ICG cell, which only the lane
+// clock gates use. The design's own bench reaches nothing inside the
+// design, so it runs without the check and says so.
+module rast_tb_gate_check (
+  input logic GCLK
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rast_tb_pkg::*;
+
+  initial begin
+    gate_cells = gate_cells + 1;
+  end
+
+  // An idle lane must not see a clock edge
+  always @(posedge GCLK) begin
+    if (lanes_idle) begin
+      bench_fail($sformatf("%m: lane clock gate passed a clk edge while every lane was idle"));
     end
   end
 

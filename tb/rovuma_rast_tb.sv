@@ -29,6 +29,10 @@ module rovuma_rast_tb;
   localparam longint      MAX_CYCLES        = 2000000;
   localparam int unsigned EXTRA_BEAT_WINDOW = 200;
 
+  // Clk edges from a case's last output beat until every lane clock gate
+  // must be closed. The drain's last release takes one enabled lane edge.
+  localparam int unsigned IDLE_SETTLE_EDGES = 20;
+
   // Alarm run. The alarm register and the acknowledge register each add one
   // edge to the release, so the lanes reopen exactly two edges after the hold.
   localparam int unsigned ALARM_LIMIT_CYCLES  = 4;
@@ -188,6 +192,7 @@ module rovuma_rast_tb;
   string        test_name;
   longint       cycle = 0;
   longint       last_progress_cycle;
+  longint       idle_edges = 0;
 
   // Input stream
   int unsigned  in_first;
@@ -280,6 +285,12 @@ module rovuma_rast_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  always @(posedge clk) begin
+    if (lanes_idle) begin
+      idle_edges <= idle_edges + 1;
+    end
   end
 
   // scan_in toggles freely, because functional mode must ignore it
@@ -1072,7 +1083,22 @@ module rovuma_rast_tb;
           out_next == cases[slot].out_base + cases[slot].out_count);
   endtask
 
-  // Checks the counters over the case once every beat has left
+  // Windows in which every lane clock gate must stay closed, set between
+  // clk edges
+  task automatic idle_window_begin();
+    @(posedge clk);
+    #(0.3 * period_ns);
+    lanes_idle = 1'b1;
+  endtask
+
+  task automatic idle_window_end();
+    @(posedge clk);
+    #(0.3 * period_ns);
+    lanes_idle = 1'b0;
+  endtask
+
+  // Checks the counters over the case once every beat has left, with the
+  // lanes idle
   task automatic end_case(input int slot, input bit expected_overflow);
     logic [31:0] blends;
     logic [31:0] tiles;
@@ -1081,7 +1107,9 @@ module rovuma_rast_tb;
 
     wait_case_streams(slot);
     cycles = last_output_cycle - cases[slot].start_cycle;
-    repeat (EXTRA_BEAT_WINDOW) @(posedge clk);
+    repeat (IDLE_SETTLE_EDGES) @(posedge clk);
+    idle_window_begin();
+    repeat (EXTRA_BEAT_WINDOW - IDLE_SETTLE_EDGES) @(posedge clk);
 
     apb_read(ADDR_BLEND_COUNT, blends);
     if (blends - cases[slot].blend_start !== cases[slot].blends) begin
@@ -1097,6 +1125,7 @@ module rovuma_rast_tb;
     if (status[0] !== expected_overflow) begin
       bench_fail($sformatf("case %s: STATUS.OVERFLOW is %b, expected %b", cases[slot].name, status[0], expected_overflow));
     end
+    idle_window_end();
     $display("case %s: %0d input beats, %0d output beats, %0d tiles, %0d blends in %0d cycles",
              cases[slot].name, cases[slot].in_count, cases[slot].out_count, cases[slot].tiles,
              cases[slot].blends, cycles);
@@ -2032,7 +2061,9 @@ module rovuma_rast_tb;
 
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     reset_all();
+    idle_window_begin();
     check_read(ADDR_ID, ID_VALUE);
+    idle_window_end();
 
     // A run may chain tests, separated by commas
     test_start = 0;
@@ -2062,6 +2093,17 @@ module rovuma_rast_tb;
 
     repeat (20) @(posedge clk);
     $display("%0d core-domain transfers, at most %0d wait cycles", core_transfers, core_waited_max);
+
+    // Lane clock gates
+    if (gate_cells == 0) begin
+      $display("note: no gate check bound in this bench, lane clock gates not watched");
+    end else if (gate_cells != LANES) begin
+      bench_fail($sformatf("%0d ICG cells watched, expected one for each of the %0d lanes", gate_cells, LANES));
+    end else if (idle_edges == 0) begin
+      bench_fail("no idle window, lane clock gates not checked");
+    end else begin
+      $display("%0d lane clock gates stayed closed over %0d idle clk edges", gate_cells, idle_edges);
+    end
     if (!failed) begin
       $display("BENCH PASS");
     end
