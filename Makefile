@@ -311,7 +311,7 @@ report-place:
 
 # Pictures in runs/: the floorplan for the README from the final database,
 # and the routed signal layers from the final GDS
-PICTURE_RUN ?= run 11
+PICTURE_RUN ?= run 12
 
 .PHONY: floorplan-png layout-png
 floorplan-png:

@@ -329,3 +329,94 @@ routed database as an ECO (record ``runs/11_droop_peak_eco.rst``).
        signoff ``equiv`` and ``frozen`` on the ECO
      - closed (run 11: the runs pass, the planted fault is caught, and
        release 1.1 is signed off)
+
+
+5. Findings of the release 1.1 review
+=====================================
+
+Release 1.1 was rebuilt from a clean checkout and read again for
+hand-off. The findings below are covered by release 1.2 (record
+``runs/12_spare_cells.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - ID
+     - Case
+     - Severity
+     - Change
+     - Covered by
+     - Status
+   * - R-1
+     - The released layout has no spare cells, so any logic change after
+       its base layers are made needs new base layers.
+     - high
+     - Clusters of spare gates, a spare flop and a tie cell on a 14 um
+       grid, with one more at each control hot spot (Specification,
+       Section 9.6), added to release 1.1's routed database by a
+       placement ECO and to every fresh layout after global placement.
+     - spare check in ``make checks-final``, ``make bad-spares``;
+       signoff ``frozen`` on the ECO
+     - closed (run 12)
+   * - R-2
+     - A fresh layout sizes its own core from the netlist, and CI's
+       placement of the 1.1 RTL comes out at 205.4 um by 157.7 um, over
+       the die-area goal and off the outline that the top level has.
+     - medium
+     - Every layout reads release 1.0's outline from one file. The core
+       script only checks the starting utilization against a ceiling of
+       0.54 (Specification, Section 9.1).
+     - ``make ci``, ``make bad-core-size``
+     - closed (run 12)
+   * - R-3
+     - Mutant #92 of sign-off's draw keeps lane 0's clock gate open while
+       no throttle is active, and no test sees it, because every pulse
+       that leaves a lane is qualified by the gate's enable.
+     - medium
+     - A gate bench, the testbench with a check bound to every ``ICGx1``
+       cell, fails a run when a gated clock has an edge while every lane
+       is idle. The main sequence marks idle windows after each reset and
+       after each case.
+     - gate bench run ``test=review`` (caught); sign-off counts it
+       outside a release only
+     - closed (run 12)
+   * - R-4
+     - Mutant #7 forces the sticky bit of lane 0's ``u_p1`` multiplier,
+       which matters only for a product that is an exact tie.
+     - low
+     - None. ``u_p1`` squares ``dx_q``, and the low ten bits of a
+       squared significand 1024 + f are f^2 mod 1024, which is never
+       512 because the trailing zeros of a square come in pairs, so the
+       mutant is equivalent.
+     - ``tests/model/test_lane_square.py`` over all 65,536 operands,
+       which finds ties on unequal operands
+     - equivalent
+   * - R-5
+     - Mutant #22 holds the write enable of one FIFO macro at 1, so the
+       macro is written at the write pointer in every cycle.
+     - low
+     - None. The slot at the write pointer holds an unread record only
+       at an occupancy of 32, and the occupancy stays at or below 29 (the
+       full level of 28 plus one push, Specification, Section 5.6). Any
+       full flag stalls the whole test unit, so a full FIFO never sees
+       its write bus change. The mutant is equivalent.
+     - the FIFO's assertion that no push meets an occupancy of 32, in
+       every bench run
+     - equivalent
+   * - R-6
+     - ``make handoff-bad`` ran on release 1.0's database, and the 1.1
+       hand-off manifest records uncommitted changes.
+     - low
+     - The 1.2 views are written from a clean commit, and
+       ``make handoff-bad`` runs on release 1.2.
+     - ``make handoff``, ``make handoff-bad``
+     - closed (run 12)
+   * - R-7
+     - The 2.2 ps setup drop of run 11's fill-stage hold repair was not
+       traced to its paths and wires.
+     - low
+     - ``flow/eco/trace_slack.tcl`` compares the worst paths and the
+       routed wires of an ECO's start and end databases.
+     - trace of run 11's demonstration and of the spare ECO
+     - closed (run 12)

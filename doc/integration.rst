@@ -11,17 +11,20 @@ the tile rasterizer slice with its 18 kit SRAMs and the power team's droop
 sensor, and it is closed for 1,066 MHz at the slow corner. These notes give
 what the top level needs to place, connect, supply and time it.
 
-Release 1.1 is release 1.0's routed database (run 10, rebuilt bit for bit
-in run 11) with one functional ECO, the ``DROOP_PEAK`` register at 0x020
-(Rovuma-RAST Interface, Section 4). The ECO added 229 cells, removed 101,
-moved none and routed 549 nets again. Pins, outline, macros, grid and bumps
-are release 1.0's. Every figure that depends on the layout comes from run
-10 unless it is marked run 09 or run 11. Sign-off of release 1.1 (run 11)
-gave the same IR drop (VSS 10.4 mV at the sensor), clock slew (21.971 ps)
-and outline, power within 0.02 mW, and slack as Section 6 and the README
-give it, and the timing models of Section 11.2 are run 11's. In both runs
-every ``scan_out`` port is driven through a port buffer (Section 8). The
-sign-off verdict of the block is given in the project's README.
+Release 1.2 is release 1.1's routed database with 122 clusters of spare
+cells (Section 12), added in run 12 as a placement ECO that moved no cell
+and changed no function. Release 1.1 is release 1.0's routed database
+(run 10, rebuilt bit for bit in run 11) with one functional ECO, the
+``DROOP_PEAK`` register at 0x020 (Rovuma-RAST Interface, Section 4). That
+ECO added 229 cells, removed 101, moved none and routed 549 nets again.
+Pins, outline, macros, grid and bumps are release 1.0's. Every figure that
+depends on the layout comes from run 10 unless it is marked run 09, run 11
+or run 12. Sign-off of release 1.1 (run 11) gave the same IR drop (VSS
+10.4 mV at the sensor), clock slew (21.971 ps) and outline, power within
+0.02 mW, and slack as Section 6 and the README give it, and the timing
+models of Section 11.2 are run 11's. In every run each ``scan_out`` port
+is driven through a port buffer (Section 8). The sign-off verdict of the
+block is given in the project's README.
 
 1. Outline and orientation
 ==========================
@@ -41,6 +44,9 @@ Abstract origin              ``FOREIGN rovuma_rast 0 0``, the die's lower
                              left corner
 Orientation                  R0 (N) only
 ===========================  ==============================================
+
+This outline is fixed. Every later layout of the block, whether an ECO or
+a layout from scratch, reads it from one file of the flow.
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry power. The
 abstract obstructs M1 to M6 and M8 over the whole outline, so the top level
@@ -501,7 +507,8 @@ Chain  Clock     Flops  ``scan_out`` delivers
 The chains of run 11 hold 10,275 flops in all, and the ``clk`` chains are
 within one flop of ceil(10,178 / 8) = 1,273. The project's scan shift check
 shifted a pattern through every chain of run 11's final netlist with 0
-wrong bits.
+wrong bits, and of run 12's, whose chains are run 11's. The 122 spare flops
+of release 1.2 are on no chain (Section 12).
 
 In runs 10 and 11 each ``scan_out`` port is driven by its own ``BUFx2_ASAP7_75t_L``
 port buffer (``scan_out_buffer_0`` to ``scan_out_buffer_8``) behind its
@@ -750,3 +757,88 @@ it, and ``droop_sensor_blackbox.sv`` gives its ports with VDDA and VSS, as
 the netlist with supplies instantiates it. The sensor's owner gave one set
 of figures for every corner, so the block's constraints carry a 10% derate
 on its arcs.
+
+12. Spare cells
+===============
+
+Release 1.2 holds 122 clusters of spare cells, so that a later logic change
+can be made in the metal layers alone (Rovuma-RAST Specification, Section
+9.6). The table below gives the spare count by type in run 12's database.
+
+=========  ========================  ===========  =====
+Type       Master                    Per cluster  Total
+=========  ========================  ===========  =====
+nand2      ``NAND2x1_ASAP7_75t_R``   2            244
+nor2       ``NOR2x1_ASAP7_75t_R``    1            122
+inv        ``INVx2_ASAP7_75t_R``     2            244
+aoi21      ``AOI21x1_ASAP7_75t_R``   1            122
+oai21      ``OAI21x1_ASAP7_75t_R``   1            122
+aoi22      ``AOI22x1_ASAP7_75t_R``   1            122
+oai22      ``OAI22x1_ASAP7_75t_R``   1            122
+ao22       ``AO22x1_ASAP7_75t_R``    1            122
+xor2       ``XOR2x1_ASAP7_75t_R``    1            122
+xnor2      ``XNOR2x1_ASAP7_75t_R``   1            122
+buf        ``BUFx4f_ASAP7_75t_R``    1            122
+flop       ``SDFHx1_ASAP7_75t_L``    1            122
+tie        ``TIELOx1_ASAP7_75t_R``   1            122
+=========  ========================  ===========  =====
+
+Every point of the standard-cell rows lies within 16.34 um (Manhattan) of
+every cell of one cluster, against the specification's 20 um. The map below
+is printed by the project's spare check on run 12's database (one character
+is 2.90 um by 4.47 um, north up; ``o`` is a cluster, ``#`` a macro, ``S``
+the sensor, and the keep-out is blank).
+
+.. code-block:: text
+
+   +----------------------------------------------------------------------+
+   |######...o....######...............................................o..|
+   |######......o.######..o...o....o....o.........o....o...o....o...o.....|
+   |######o.......######.....##.##..##.......o.....................o...o..|
+   |######........######...o.##.##..##..............................o.....|
+   |######........######.....##.##..##....................................|
+   |######.o.....o######o....##o##..##..o.........o........o.........o....|
+   |######........######...............###................................|
+   |######........######.....o.........###......o.........................|
+   |######o.....o.######..o........o...###...o.........o........o........o|
+   |######........######....o..........###................................|
+   |######........######............o..###o...............................|
+   |######.o.....o######o....##o##..##.###........o.........o........o....|
+   |######........######.....##.##..##..o.................................|
+   |######........######.....##.##..##....................................|
+   |######o.....o.######..o..##.##.o##..o....o.........o........o.........|
+   |######........######..............o..................................o|
+   |######........######.......................................SSS........|
+   |######.o......######......o.........o.........o.........o. SSS...o....|
+   |######.......o######o............o....................................|
+   |.................o....................................................|
+   |..o.........o.........o. ##.##o.##.......o.........o........o.........|
+   |........................ ##.##..##...................................o|
+   |........................ ##.##..##..o.................................|
+   |.......o.........o....o..##o##..##.###........o........o.........o....|
+   |...................................###o...............................|
+   |o.........o.............o.........o###................................|
+   |..o....### ##o........o........o...###...o.........o........o......o..|
+   |.......### ###.....................###...o............................|
+   |.......### ###..........o##.##..##.###................................|
+   |.......### ###...........##.##..##...................................o|
+   |......o### ###...o.......##o##..##..o.........o........o.........o....|
+   |o......### ###...........##.##..##....................................|
+   |.......### ###........................................................|
+   |..o....### ##o........o........o.........o.........o........o.....o...|
+   |.....o.### ###..o.......o.........o.........o........o................|
+   +----------------------------------------------------------------------+
+
+A metal-only ECO finds the spares by name. Cluster K holds
+``spare_K_TYPEN`` (for example ``spare_49_nand21``), its tie cell
+``spare_K_tie`` and the tie net ``spare_K_low``, to which every spare input
+of the cluster is connected. Outputs are open. To use a spare, take the
+cluster nearest the change, clear dont_touch on the cell and on its tie net,
+move the inputs that the fix needs from ``spare_K_low`` to their nets,
+connect the output, and route only the changed nets. The cells stay where
+they are, so the base layers do not change. The spare flop is not
+dont_touch, its clock, data, scan enable and scan input are tied low, and it
+is on no scan chain. A fix that uses it must clock it from a leaf net of the
+``clk`` or ``pclk`` tree and, to keep full scan, put it on a chain. The
+spare check (``checks/spare_check.tcl``) is written for the database with
+every spare unused, and an ECO that uses spares must update it.

@@ -175,6 +175,28 @@ means that the stage was not reached or the figure was not measured.
      - 0 (router); signoff drc, lvs and routing pass
      - 11,829
      - 92,411
+   * - 12 release 1.2 spare ECO
+     - 2957192
+     - 122 spare clusters added to release 1.1's routed database, ECO
+       route (0 markers on the seventh pass), sign-off and release bars
+     - +10.8 (func, SS)
+     - 0 (func)
+     - func and shift met (+7.4 at FF)
+     - --
+     - 0 (router); signoff drc, lvs and routing pass
+     - 12,062
+     - 94,241
+   * - 12 fresh layout
+     - 2957192
+     - the current RTL from scratch in the fixed outline, through the
+       clock tree, with the spare clusters (not routed)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 From run 08 on, slack is sign-off's, from wires extracted from the routed
 layout, at the slow corner unless named.
@@ -211,8 +233,12 @@ The runs that decided something have a record of their own:
   DROOP_PEAK patch, the ECO route and the cause of the earlier marker
   storms, release 1.1's sign-off, the timing models and the fill stage's
   repair on release 1.0.
+- ``12_spare_cells.rst``: release 1.1 rebuilt, the spare plan and its
+  legalization, the ECO route, release 1.2's sign-off, the trace of its
+  slack changes and of run 11's fill-stage repair, and a fresh layout in
+  the fixed outline with the spares.
 
-The pictures are generated from run 11's final database and GDS (release 1.1).
+The pictures are generated from run 12's final database and GDS (release 1.2).
 ``floorplan.png`` (``make floorplan-png``, ``flow/floorplan_png.py``)
 shows the SRAMs by unit, the sensor with its keep-out, cell density by
 unit and the pins by interface. ``layout.png`` (``make layout-png``,

@@ -9,75 +9,88 @@ finished tiles as 128-bit RGBA8 beats. It is one flat ASAP7 block with 18
 kit SRAMs and a black-box droop sensor, built for 1,066 MHz at the slow
 corner (SS, 0.63 V, 100 C).
 
-![Floorplan of run 11: SRAMs by unit, sensor keep-out, cell density by unit, pins by interface](runs/floorplan.png)
+![Floorplan of run 12: SRAMs by unit, sensor keep-out, cell density by unit, pins by interface](runs/floorplan.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is release 1.0's routed database with one functional ECO: the
-`DROOP_PEAK` register at 0x020, which keeps the highest droop code seen
-while the sensor is enabled, since the core reset or the last write
-(Interface, Section 4). It was made as a patch of the layout, not a new
-placement, in run 11 (record `runs/11_droop_peak_eco.rst`). It is **signed
-off**: on run 11's build, `signoff run signoff/rovuma_rast.toml` and
-`signoff run signoff/rovuma_rast.toml --release` both gave
+Release 1.2 is release 1.1's routed database with 122 clusters of spare
+cells, so that a later logic change can be made in the metal layers alone
+(Specification, Section 9.6). They were added in run 12 as a placement
+ECO that moved, resized and removed no cell of release 1.1, and they carry
+no function, so the netlist is release 1.1's. Every layout of the block
+now keeps release 1.0's outline, which the top level has. The release is
+**signed off**: on run 12's build, `signoff run signoff/rovuma_rast.toml`
+and `signoff run signoff/rovuma_rast.toml --release` both gave
 
 ```
 SIGNOFF PASS rovuma_rast: 31 passed; not applicable: antenna, rebuilt, levels
 ```
 
-with the `[frozen]` check against release 1.0's database, equivalence with
-the new RTL's netlist, setup and hold in both modes at SS, TT and FF, and
-the planted-fault check. The project's own checks (`make checks-final`)
-all pass on the same database, `signoff lock` passes, and
-`signoff/pending` is empty.
+with the `[frozen]` check against release 1.1's database (ports, pins,
+pin order, outline, placement and clock tree kept), setup and hold in both
+modes at SS, TT and FF, and the planted-fault check. The project's own
+checks (`make checks-final`, now with the spare check) all pass on the
+same database, `signoff lock` passes, and `signoff/pending` is empty.
 
-### What changed since 1.0
+### What changed since 1.1
 
-- RTL: `DROOP_PEAK` in `rast_regs`, the address decode in `rast_apb` on
-  `apb_paddr[5:2]` (word 8 crosses the unchanged register crossing as
-  index 0), and one connection in `rovuma_rast`. It is the one RTL change
-  since the freeze at 91b79cc, for the new register of the specification
-  (design review, section 4).
-- Testbench: a `droop_peak` run with a cycle-true reference that hits and
-  counts the write that falls in the same cycle as a higher code, reset
-  runs that access the register first after each reset, and the planted
-  fault `tb/faults/droop_peak_write_wins.patch`.
-- Flow: `make base` rebuilds release 1.0 from its own commit, and
-  `make eco` patches it (`flow/eco/`). Extraction in the ECO's session
-  dropped the router's patch shapes, which caused the ECO routes' marker
-  storms of runs 08 to 10; it now runs in a process of its own.
-- Hand-off: a late and an early timing model per corner, with the
-  sign-off derates, held within 2 ps above and 10 ps below flat timing at
-  every port.
+- Spare cells: `flow/spares.tcl` plans and inserts the clusters, on a
+  14 um checkerboard with extra clusters where rows beside macros are out
+  of reach and one at each control hot spot. `flow/eco/add_spares.tcl`
+  adds them to release 1.1's database (`make spares`), and
+  `flow/place_spares.tcl` adds them to every fresh layout after global
+  placement.
+- Outline: `flow/outline.mk` holds the die and core, which every layout
+  reads. `flow/core_size.tcl` only checks the starting utilization
+  against a ceiling of 0.54, and the 1.1 netlist starts at 0.530.
+- Checks: `checks/spare_check.tcl` (clusters complete, inputs tied,
+  outputs open, off the chains and the clock tree, out of the keep-out,
+  every point within 20 um of a cluster), in `make checks-final`, with
+  `make bad-spares` and `make bad-core-size`. The floorplan, scan-shift
+  and CI checks leave the tied spare flops out.
+- Bench: a gate bench (`tb/rast_tb_gate_bind.sv`, sign-off's
+  `[[extra_bench]]`) fails a run when a lane clock gate passes an edge
+  while every lane is idle. It catches mutant #92, and mutants #7 and #22
+  are shown to be equivalent (design review, section 5).
+- Trace: `flow/eco/trace_slack.tcl` (`make trace-spares`,
+  `make trace-hold-demo`) traces an ECO's slack changes to paths and
+  rerouted wires.
 
-### The ECO
+### The spare ECO
 
-| Figure | Run 11 |
+| Figure | Run 12 |
 |---|---|
-| Registers whose next state changed | 37 (31 existing, proved by SAT against the old cones, and 6 new) |
-| Cells added / removed / moved / resized | 229 / 101 / 0 / 0 (signoff `frozen`) |
-| Nets routed again | 549 |
-| Detailed route | 525, 136, 134, 2, 0 markers on passes 0 to 4, 28.3 GB |
-| Setup, func, SS | +11.1 ps before, +10.8 ps after |
-| Hold, func, FF | +11.8 ps before, +7.3 ps after |
-| Scan chains | 1,272 and 1,273 flops, at most ceil(10,178 / 8) = 1,273 |
+| Clusters | 122: 77 on the grid, 38 at rows out of the grid's reach, 7 at hot spots |
+| Spare cells | 1,830 (1.94% of the 94,241 cells other than fill and taps): NAND2 244, INV 244, and 122 each of NOR2, AOI21, OAI21, AOI22, OAI22, AO22, XOR2, XNOR2, BUFx4f, SDFHx1 (LVT) and TIELO |
+| Farthest point from a complete cluster | 16.34 um, against 20 um |
+| Cells added / removed / moved / resized | 1,830 / 0 / 0 / 0 (signoff `frozen`) |
+| Nets routed again | 494, of which 122 new tie nets |
+| Detailed route | 684, 517, 513, 55, 1, 1, 0 markers on passes 0 to 6, 22 min, 28.4 GB |
+| Cost | 233 um2, +0.0075 starting utilization, leakage +0.52 uW at TT |
+| Setup, func, SS | +10.8 ps before and after (-0.02 ps) |
+| Hold, func, FF | +7.3 ps before, +7.4 ps after |
+
+No worst slack of either mode at any corner moved by 2 ps. The endpoints
+that moved more were traced to wires that the router moved around the new
+cells (record `runs/12_spare_cells.rst`, section 5).
 
 ## Targets and results
 
 The table gives the specification's targets and the figures of release
-1.1, run 11. Sign-off figures come from `signoff run
-signoff/rovuma_rast.toml` on run 11's build.
+1.2, run 12. Sign-off figures come from `signoff run
+signoff/rovuma_rast.toml` on run 12's build.
 
-| Target | Specification | Run 11 | Source |
+| Target | Specification | Run 12 | Source |
 |---|---|---|---|
-| Clock, setup | 938 ps at SS, 5% OCV, 28 ps uncertainty | WNS +10.8 ps at SS, +160.3 ps at TT, +233.5 ps at FF (func); shift +256.1 ps at SS; TNS 0 | signoff slack |
-| Hold, func and shift | not negative at every corner | +23.9 ps at SS, +15.3 ps at TT, +7.3 ps at FF | signoff slack |
+| Clock, setup | 938 ps at SS, 5% OCV, 28 ps uncertainty | WNS +10.8 ps at SS, +159.0 ps at TT, +233.8 ps at FF (func); shift +256.2 ps at SS; TNS 0 | signoff slack |
+| Hold, func and shift | not negative at every corner | +24.0 ps at SS, +15.4 ps at TT, +7.4 ps at FF | signoff slack |
 | Blend rate | at least 90% of `LANES` blends per cycle | 98% | signoff bench |
 | Alarm to closed lane gates | at most 4 cycles | 2 cycles | signoff bench |
-| Outline | 1.3 : 1, 52% starting utilization, die at most 31,800 um2 | release 1.0's: die 202.9 x 156.6 um (31,779 um2), 52.1% at placement | signoff goals, floorplan check |
-| SLVT share | at most 28% of cells | 9.2% (8,492 of 92,411 cells) | SLVT share check |
-| Size | 100,000 cells at most | 82,350 at synthesis, 92,411 routed | signoff size |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff mutants |
+| Outline | release 1.0's die and core, die at most 31,800 um2, starting utilization at most 0.54 | die 202.9 x 156.6 um (31,779 um2); 1.1 netlist starts at 0.530 | signoff goals, `flow/core_size.tcl` |
+| Spare cells | 1% to 2% of cells, every point within 20 um of a complete cluster | 1,830 cells (1.94%), farthest point 16.34 um | spare check |
+| SLVT share | at most 28% of cells | 9.0% (8,492 of 94,241 cells) | SLVT share check |
+| Size | 100,000 cells at most | 82,350 at synthesis, 94,241 placed | signoff size |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (19 of 20 by the design's own bench) | signoff mutants |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.1% of branches | signoff coverage |
 | Gate-level simulation | every run, random and all-ones starts | 24 of 24 items pass | signoff gatesim |
 | Static IR drop | at most 2% on VDD, VSS, VDDA | VSS 1.487% (10.4 mV, at the sensor), at 79.86 mW | signoff ir |
@@ -88,34 +101,43 @@ signoff/rovuma_rast.toml` on run 11's build.
 | Quiet rail | VDDA apart from VDD and VSS, own bump | 0 shapes touching, 1 VDDA pin on M9 | quiet-rail check |
 | DRC, LVS, routing | no marker | pass | signoff drc, lvs, routing |
 | Scan | nine chains, clk chains within one flop | clk chains of 1,272 and 1,273, pclk chain of 97, 0 wrong bits through every chain | floorplan check, scan shift check |
-| Timing model | within +2 / -10 ps of flat at every port | -0.8 to -6.1 ps at SS, TT and FF | `make handoff`, model check |
+| Timing model | within +2 / -10 ps of flat at every port | -0.8 to -6.1 ps at SS, TT and FF on release 1.1 (run 11) | `make handoff`, model check |
 
 ## What is closed and what is open
 
-Closed in 1.1:
+Closed in 1.2 (design review, section 5):
 
-- **ECO route** (review finding C-4). The functional ECO routed to 0
-  markers with only the nets whose pins changed rerouted, and the fill
-  stage's hold repair on release 1.0, with the 10 ps margin that gave one
-  buffer in run 10, routed that buffer to 0 markers (record 11, section
-  6).
-- **Timing model.** Late and early models per corner meet the bound at
-  every port; the 47 ps guard band is gone from the integration notes.
-- **Rebuild.** Release 1.0 was rebuilt from commit 365282f in run 11 and
-  signed off with the same figures as run 10 (record 11, section 1).
+- **Spare cells** (R-1). 122 complete clusters in the released layout,
+  every spare input tied, every output open, none on a chain, the clock
+  tree or in the keep-out, and every point of the rows within 16.34 um of
+  a complete cluster. A fresh layout gets the same clusters after global
+  placement, and in run 12 they passed the same check after the clock
+  tree.
+- **One outline** (R-2). Every layout reads `flow/outline.mk`, and CI's
+  placement of the current RTL has the released outline.
+- **Surviving mutants** (R-3 to R-5). #92 is caught by the gate bench,
+  and #7 and #22 are shown to be equivalent.
+- **Hand-off** (R-6). The 1.2 views come from a clean commit, and
+  `make handoff-bad` ran on release 1.2.
+- **Slack trace** (R-7). The spare ECO's changes and the 2.2 ps of run
+  11's fill-stage demonstration are traced to rerouted wires (record 12,
+  sections 5 and 6).
 
 Open:
 
-- **DRC coverage.** Sign-off's DRC judges 68 of the die's 336 windows; on
-  release 1.1 only the default sample was run.
-- **New synthesis and the outline.** The 1.1 RTL synthesizes to 82,350
-  cells, against 79,898 for 1.0, because the whole block is mapped again.
-  The release keeps 1.0's outline through the ECO, but CI's fresh layout
-  of the 1.1 RTL sizes its core from the new netlist and comes out at
-  205.4 x 157.7 um, over the die-area goal of 31,800 um2. A new layout from
-  scratch would need the core sized to the goal.
-- **Bench and the new logic.** No drawn mutant falls in the new logic;
-  seven hand-made faults were each caught, and one is the planted fault.
+- **Router moves untouched nets.** A detailed route of the released
+  database reroutes neighbours of new cells and some clock nets with the
+  tree's non-default rule, which moved individual endpoints by up to
+  10.7 ps in run 12 (worst slacks by under 0.3 ps) and cost 2.2 ps of
+  setup in run 11's demonstration. No way to hold those wires was tried.
+- **Gate bench at a release.** Sign-off counts an extra bench only
+  outside a release, so at `--release` mutant #92 is a survivor (control
+  19 of 20, above the bar of 14).
+- **Spare check after a metal ECO.** The check is written for the
+  database with every spare unused, and an ECO that uses spares must
+  update it.
+- **DRC coverage.** Sign-off's DRC judges 68 of the die's 336 windows;
+  on release 1.2 only the default sample was run.
 - **Margins and estimates.** VSS drop at the sensor is 10.4 of 14 mV. The
   kit SRAMs have typical views only, so SRAM timing at the slow and fast
   corners and all SRAM power figures are estimates. The timing models
@@ -146,26 +168,37 @@ outline are not the release's.
 
 ## Rebuild and hand-off
 
-`make signoff` builds release 1.1 from a clean checkout. It runs `make
+`make signoff` builds release 1.2 from a clean checkout. It runs `make
 base`, which checks out release 1.0's commit 365282f in a work tree under
 `build/base-1.0` and builds it there at eight threads (synthesis to GDS
 took 70 minutes in run 11), synthesizes the current RTL (`make
-eco-synth`), and applies the ECO (`make eco`: `flow/eco/patch.py`, then
-`flow/eco/functional.tcl` and the final views, about 35 minutes). The ECO
-is redone only when the content of its inputs changes (`eco_inputs.sha256`
-in its results folder). `make signoff` then checks that the sign-off feed
+eco-synth`), applies release 1.1's functional ECO (`make eco`:
+`flow/eco/patch.py`, then `flow/eco/functional.tcl` and the final views,
+about 35 minutes), and adds the spare clusters (`make spares`:
+`flow/eco/add_spares.tcl` and the final views, 22 minutes of detailed
+routing in run 12). Each ECO is redone only when the content of its
+inputs changes (`eco_inputs.sha256` and `spare_inputs.sha256` in the
+results folders). `make signoff` then checks that the sign-off feed
 points equal the bump map, writes the sign-off views of the kit SRAMs
 (`make macro-views`: the kit's Liberty without its placeholder power, so
 that each SRAM counts once, with the specification's 3 or 2 mW), runs
 `signoff run signoff/rovuma_rast.toml` into `build/signoff/rovuma_rast`,
 and the project's own checks of the routed layout (`make checks-final`:
 floorplan and scan chains, sensor keep-out, M7 share, quiet rail, SLVT
-share, scan shift through every chain). `make checks-bad` shows each own
-check failing on a spoiled copy.
+share, scan shift through every chain, spare cells). `make checks-bad`
+shows each own check failing on a spoiled copy.
 
-Release 1.0 stays buildable: `make base-signoff` runs its own `make
-signoff` in the work tree, which is how run 11 rebuilt and signed it off.
-A layout of the current RTL from scratch is `make route FLOW_VARIANT=base`.
+Each release stays buildable by one command:
+
+| Release | Command | Database |
+|---|---|---|
+| 1.0 | `make base` (`make base-signoff` signs it off in its work tree) | `build/base-1.0/build/flow/results/asap7/rovuma_rast/base/6_final.odb` |
+| 1.1 | `make eco` (its sign-off configuration is that of commit f37c92f) | `build/flow/results/asap7/rovuma_rast/eco/6_final.odb` |
+| 1.2 | `make spares` (`make signoff` signs it off) | `build/flow/results/asap7/rovuma_rast/spare/6_final.odb` |
+
+A layout of the current RTL from scratch is `make route
+FLOW_VARIANT=base`. It keeps the released outline and gets the spare
+clusters after global placement.
 
 The fill stage's hook (`flow/post_route_eco.tcl`) is the timing ECO of a
 fresh layout. It measures the routed wires, and repairs what misses its
@@ -174,20 +207,21 @@ clock pin slew). Only new and resized cells move, only their nets are
 routed again, and the route runs in a process of its own
 (`flow/eco_route.tcl`), which must end with no marker. `make
 eco-hold-demo` runs it on release 1.0's routed database with the 10 ps
-hold margin that gave one hold buffer (record 11, section 6).
+hold margin that gave one hold buffer (record 11, section 6), and `make
+trace-hold-demo` traces its slack changes (record 12, section 6).
 
-`make handoff` then writes the hand-off views of release 1.1 into
+`make handoff` then writes the hand-off views of release 1.2 into
 `build/handoff/` with a manifest (GDS, LEF abstract, late and early
 Liberty models per corner, netlists with and without supplies, SPEF,
 stand-alone SDC per mode, sensor views and their reports), and `make
 floorplan-png layout-png` draws the pictures in `runs/`.
 `doc/integration.rst` gives the top level what it needs to place, connect,
-supply and time the block.
+supply and time the block, and where the spares are.
 
 ## RTL freeze
 
 The RTL was frozen at commit 91b79cc for release 1.0. The one change
 since is `DROOP_PEAK` for release 1.1 (commit 2957192), made because the
 specification added the register; it is applied to the layout only as the
-ECO. A later RTL change needs a reason from a report, a review finding or
+ECO. Release 1.2 changes no RTL. A later RTL change needs a reason from a report, a review finding or
 a failing test, named in its commit message.
