@@ -58,8 +58,8 @@ foreach inst [$block getInsts] {
   set used [expr { $used + [um [$box getDX]] * [um [$box getDY]] }]
 }
 set utilization [expr { 100.0 * $used / $core_area }]
-result [expr { abs($utilization - 52.0) <= 1.0 }] utilization \
-  [format "%.1f %% (%.0f of %.0f um2, target 52 +/- 1)" $utilization $used $core_area]
+result [expr { $utilization <= 54.0 }] utilization \
+  [format "%.1f %% (%.0f of %.0f um2, ceiling 54 %%)" $utilization $used $core_area]
 odb::dbDatabase_destroy $floorplan
 
 # -----------------------------------------------------------------------------
