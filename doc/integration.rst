@@ -21,8 +21,10 @@ Pins, outline, macros, grid and bumps are release 1.0's. Every figure that
 depends on the layout comes from run 10 unless it is marked run 09, run 11
 or run 12. Sign-off of release 1.1 (run 11) gave the same IR drop (VSS
 10.4 mV at the sensor), clock slew (21.971 ps) and outline, power within
-0.02 mW, and slack as Section 6 and the README give it, and the timing
-models of Section 11.2 are run 11's. In every run each ``scan_out`` port
+0.02 mW, and slack as Section 6 and the README give it. Sign-off of
+release 1.2 (run 12) gave the same IR drop and clock slew, power within
+0.01 mW and every worst slack within 1.4 ps of run 11's, and the timing
+models of Section 11.2 are run 12's. In every run each ``scan_out`` port
 is driven through a port buffer (Section 8). The sign-off verdict of the
 block is given in the project's README.
 
@@ -575,7 +577,9 @@ results folder (``RESULTS``) and the sign-off folder that holds its
 parasitics (``HANDOFF_SIGNOFF``). It lists each file in
 ``build/handoff/MANIFEST`` with its SHA-256, the command that wrote it and
 the commit it was built from. Nothing under ``build/handoff/`` is
-committed. The views are listed in the table below.
+committed. The views of release 1.2 were written in run 12 from commit
+123dbd5, with no uncommitted change, and ``make handoff-bad`` ran on them.
+The views are listed in the table below.
 
 ================================  ============================================
 File                              Content
@@ -658,59 +662,59 @@ constraints, and at every port the model's worst setup and hold slack must
 lie between 10 ps below and 2 ps above the flat design's. ``make handoff``
 fails otherwise, and ``make handoff-bad`` shows the check failing on a slow
 late model whose first setup arc is 100 ps shorter. The table below gives
-the result for release 1.1, run 11 (slack in ps). Flat and Model are the
+the result for release 1.2, run 12 (slack in ps). Flat and Model are the
 worst port of each group, and Highest and Lowest are the largest and
 smallest difference, model minus flat, at any one port of the group.
 
 =======  ======  =====  ======  =====  ======  ======  =======  ======  =======
 Group    Ports   Count  Corner  Check  Flat    Model   Highest  Lowest  Verdict
 =======  ======  =====  ======  =====  ======  ======  =======  ======  =======
-gs       input   161    SS      setup  45.9    44.2    -1.6     -4.6    PASS
-gs       input   161    SS      hold   69.7    65.8    -0.9     -4.1    PASS
-gs       output  1      SS      setup  237.0   232.2   -4.8     -4.8    PASS
-gs       output  1      SS      hold   153.4   151.9   -1.5     -1.5    PASS
-px       input   1      SS      setup  167.5   165.9   -1.6     -1.6    PASS
-px       input   1      SS      hold   68.3    64.4    -3.9     -3.9    PASS
-px       output  144    SS      setup  21.4    16.5    -4.8     -4.8    PASS
-px       output  144    SS      hold   85.6    84.1    -1.5     -1.5    PASS
-apb      input   47     SS      setup  1850.6  1848.1  -2.4     -2.5    PASS
-apb      input   47     SS      hold   41.7    38.3    -3.2     -3.5    PASS
-apb      output  34     SS      setup  2306.2  2302.0  -4.2     -4.2    PASS
-apb      output  34     SS      hold   86.8    84.5    -2.2     -2.2    PASS
-pm       output  8      SS      setup  181.0   176.2   -4.8     -4.8    PASS
-pm       output  8      SS      hold   119.3   117.8   -1.5     -1.5    PASS
-presetn  input   1      SS      setup  915.1   910.8   -4.3     -4.3    PASS
-rst_n    input   1      SS      setup  907.1   902.8   -4.3     -4.3    PASS
-gs       input   161    TT      setup  197.5   194.9   -2.4     -6.1    PASS
-gs       input   161    TT      hold   39.1    35.1    -0.8     -4.3    PASS
-gs       output  1      TT      setup  332.0   327.2   -4.8     -4.8    PASS
-gs       output  1      TT      hold   104.1   101.8   -2.3     -2.3    PASS
-px       input   1      TT      setup  270.7   268.3   -2.4     -2.4    PASS
-px       input   1      TT      hold   42.6    38.4    -4.2     -4.2    PASS
-px       output  144    TT      setup  158.2   153.3   -4.8     -4.8    PASS
-px       output  144    TT      hold   58.2    55.9    -2.3     -2.3    PASS
-apb      input   47     TT      setup  2051.7  2048.7  -3.0     -3.0    PASS
-apb      input   47     TT      hold   23.5    19.8    -3.6     -3.8    PASS
-apb      output  34     TT      setup  2359.4  2355.2  -4.2     -4.2    PASS
+gs       input   161    SS      setup  45.7    44.0    -1.6     -4.6    PASS
+gs       input   161    SS      hold   70.1    66.2    -0.9     -4.1    PASS
+gs       output  1      SS      setup  236.7   231.9   -4.8     -4.8    PASS
+gs       output  1      SS      hold   153.9   152.4   -1.5     -1.5    PASS
+px       input   1      SS      setup  167.7   166.1   -1.6     -1.6    PASS
+px       input   1      SS      hold   68.2    64.3    -3.9     -3.9    PASS
+px       output  144    SS      setup  21.8    16.9    -4.8     -4.8    PASS
+px       output  144    SS      hold   85.8    84.3    -1.5     -1.5    PASS
+apb      input   47     SS      setup  1849.5  1847.1  -2.4     -2.5    PASS
+apb      input   47     SS      hold   42.1    38.6    -3.2     -3.5    PASS
+apb      output  34     SS      setup  2306.1  2301.9  -4.2     -4.2    PASS
+apb      output  34     SS      hold   86.8    84.6    -2.2     -2.2    PASS
+pm       output  8      SS      setup  180.8   176.0   -4.8     -4.8    PASS
+pm       output  8      SS      hold   119.4   117.9   -1.5     -1.5    PASS
+presetn  input   1      SS      setup  915.2   910.9   -4.3     -4.3    PASS
+rst_n    input   1      SS      setup  907.0   902.7   -4.3     -4.3    PASS
+gs       input   161    TT      setup  197.2   194.7   -2.4     -6.1    PASS
+gs       input   161    TT      hold   39.5    35.4    -0.8     -4.3    PASS
+gs       output  1      TT      setup  331.8   326.9   -4.8     -4.8    PASS
+gs       output  1      TT      hold   104.4   102.1   -2.3     -2.3    PASS
+px       input   1      TT      setup  270.9   268.5   -2.4     -2.4    PASS
+px       input   1      TT      hold   42.5    38.3    -4.2     -4.2    PASS
+px       output  144    TT      setup  158.4   153.6   -4.8     -4.8    PASS
+px       output  144    TT      hold   58.4    56.1    -2.3     -2.3    PASS
+apb      input   47     TT      setup  2051.0  2048.0  -3.0     -3.0    PASS
+apb      input   47     TT      hold   23.8    20.1    -3.6     -3.8    PASS
+apb      output  34     TT      setup  2359.3  2355.1  -4.2     -4.2    PASS
 apb      output  34     TT      hold   57.5    54.6    -2.9     -2.9    PASS
-pm       output  8      TT      setup  254.5   249.7   -4.8     -4.8    PASS
-pm       output  8      TT      hold   81.6    79.3    -2.3     -2.3    PASS
+pm       output  8      TT      setup  254.4   249.6   -4.8     -4.8    PASS
+pm       output  8      TT      hold   81.7    79.4    -2.3     -2.3    PASS
 presetn  input   1      TT      setup  922.6   918.3   -4.3     -4.3    PASS
 rst_n    input   1      TT      setup  917.9   913.4   -4.5     -4.5    PASS
-gs       input   161    FF      setup  278.7   276.0   -2.6     -5.9    PASS
-gs       input   161    FF      hold   19.9    15.5    -1.2     -4.7    PASS
-gs       output  1      FF      setup  383.9   378.8   -5.1     -5.1    PASS
-gs       output  1      FF      hold   75.3    72.8    -2.5     -2.5    PASS
-px       input   1      FF      setup  326.3   323.7   -2.6     -2.6    PASS
-px       input   1      FF      hold   25.5    20.8    -4.7     -4.7    PASS
-px       output  144    FF      setup  232.4   227.3   -5.1     -5.1    PASS
-px       output  144    FF      hold   42.3    39.8    -2.5     -2.5    PASS
-apb      input   47     FF      setup  2162.9  2159.5  -3.3     -3.4    PASS
-apb      input   47     FF      hold   11.6    7.8     -3.8     -3.9    PASS
-apb      output  34     FF      setup  2389.4  2385.2  -4.2     -4.2    PASS
-apb      output  34     FF      hold   40.2    37.0    -3.2     -3.2    PASS
-pm       output  8      FF      setup  296.8   291.7   -5.1     -5.1    PASS
-pm       output  8      FF      hold   58.8    56.3    -2.5     -2.5    PASS
+gs       input   161    FF      setup  278.5   275.7   -2.6     -6.0    PASS
+gs       input   161    FF      hold   20.3    15.9    -1.2     -4.7    PASS
+gs       output  1      FF      setup  383.6   378.6   -5.1     -5.1    PASS
+gs       output  1      FF      hold   75.5    73.0    -2.5     -2.5    PASS
+px       input   1      FF      setup  326.4   323.9   -2.6     -2.6    PASS
+px       input   1      FF      hold   25.4    20.7    -4.7     -4.7    PASS
+px       output  144    FF      setup  232.6   227.5   -5.1     -5.1    PASS
+px       output  144    FF      hold   42.5    40.0    -2.5     -2.5    PASS
+apb      input   47     FF      setup  2162.4  2159.1  -3.3     -3.4    PASS
+apb      input   47     FF      hold   12.0    8.1     -3.8     -3.9    PASS
+apb      output  34     FF      setup  2389.2  2385.0  -4.2     -4.2    PASS
+apb      output  34     FF      hold   40.3    37.1    -3.2     -3.2    PASS
+pm       output  8      FF      setup  296.7   291.6   -5.1     -5.1    PASS
+pm       output  8      FF      hold   58.9    56.4    -2.5     -2.5    PASS
 presetn  input   1      FF      setup  925.7   921.4   -4.3     -4.3    PASS
 rst_n    input   1      FF      setup  922.9   918.5   -4.4     -4.4    PASS
 =======  ======  =====  ======  =====  ======  ======  =======  ======  =======
@@ -841,4 +845,6 @@ dont_touch, its clock, data, scan enable and scan input are tied low, and it
 is on no scan chain. A fix that uses it must clock it from a leaf net of the
 ``clk`` or ``pclk`` tree and, to keep full scan, put it on a chain. The
 spare check (``checks/spare_check.tcl``) is written for the database with
-every spare unused, and an ECO that uses spares must update it.
+every spare unused, and an ECO that uses spares must update it. The
+hand-off netlists hold every spare with its tie cell, and a top-level LVS
+sees their open outputs as unconnected pins.

@@ -251,8 +251,41 @@ cluster. Every spare flop still had its master, its clock pin on its tie
 net and no load, so neither repair nor the tree builder touched it. This
 layout was not routed.
 
-8. Not run
-==========
+8. Hand-off
+===========
+
+``make handoff`` wrote the 1.2 views from commit 123dbd5 with no
+uncommitted change (the manifest says "clean"), with the parasitics of the
+``--record`` sign-off run. Every port's late and early models lie within
++2 and -10 ps of flat timing at SS, TT and FF, from -0.8 to -6.1 ps, as in
+run 11. ``make handoff-bad`` then ran on release 1.2's views, and each
+check failed on its spoiled copy:
+
+.. code-block:: text
+
+    FAIL  m7_reserved_tracks          1 of 381 M7 shapes on reserved tracks {obstruction at x 0.016 um, track 0}
+    FAIL  sdc_func_gs_setup           35.670 ps at ss, 45.670 ps from the project's files
+    apb  input  47  ss  setup  1849.5  1847.1  +97.6  -2.5  FAIL 1 ports: apb_paddr[11] (+97.6)
+
+9. CI
+=====
+
+The first CI run on a clean clone of 123dbd5 failed one item: the
+floorplan check still held the starting utilization to the old sizing
+target of 52 +/- 1%, and the 1.1 netlist starts at 53.0% in the fixed
+outline. The check now holds it to the specification's ceiling of 54%.
+On a clean clone of a3fc473 with an empty HOME, ``.ci/run`` then passed
+in 7 min 38 s, beside a two-thread trace run. The CI placement has the
+released outline and the spare clusters, and its constraint check counts
+the 122 spare clock pins as tied to a constant:
+
+.. code-block:: text
+
+    CI-CHECK func: 122 unclocked pins tied to a constant by a tie cell
+    PASS  utilization                  53.0 % (16396 of 30907 um2, ceiling 54 %)
+
+10. Not run
+===========
 
 The typical corner was not traced. DRC ran on sign-off's default sample of
 68 windows. The fresh layout stopped after the clock tree.

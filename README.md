@@ -27,7 +27,9 @@ SIGNOFF PASS rovuma_rast: 31 passed; not applicable: antenna, rebuilt, levels
 ```
 
 with the `[frozen]` check against release 1.1's database (ports, pins,
-pin order, outline, placement and clock tree kept), setup and hold in both
+pin order, outline, placement and clock tree kept; the 122 spare flops are
+listed under `except`, because the check counts every added flop as a
+change of the tree although their clock pins are tied), setup and hold in both
 modes at SS, TT and FF, and the planted-fault check. The project's own
 checks (`make checks-final`, now with the spare check) all pass on the
 same database, `signoff lock` passes, and `signoff/pending` is empty.
@@ -101,7 +103,7 @@ signoff/rovuma_rast.toml` on run 12's build.
 | Quiet rail | VDDA apart from VDD and VSS, own bump | 0 shapes touching, 1 VDDA pin on M9 | quiet-rail check |
 | DRC, LVS, routing | no marker | pass | signoff drc, lvs, routing |
 | Scan | nine chains, clk chains within one flop | clk chains of 1,272 and 1,273, pclk chain of 97, 0 wrong bits through every chain | floorplan check, scan shift check |
-| Timing model | within +2 / -10 ps of flat at every port | -0.8 to -6.1 ps at SS, TT and FF on release 1.1 (run 11) | `make handoff`, model check |
+| Timing model | within +2 / -10 ps of flat at every port | -0.8 to -6.1 ps at SS, TT and FF | `make handoff`, model check |
 
 ## What is closed and what is open
 
@@ -161,10 +163,10 @@ lock,design,bench,coverage,mutants`, the flow from synthesis to global
 placement with its constraint, macro and supply checks, `signoff run
 --early` on the placed database, and the floorplan and scan check. The
 flow half starts first, and the checks after placement run side by side.
-On a clean clone with an empty HOME, beside a detailed-routing run, it took
-8 min 51 s (commit 1531a5c, run 11). The CI placement lays out the current
-RTL from scratch and leaves out the timing-driven passes, so its slack and
-outline are not the release's.
+On a clean clone with an empty HOME it took 7 min 38 s (commit a3fc473,
+run 12), beside a two-thread trace run. The CI placement lays out the current RTL from scratch
+in the released outline, with the spare clusters, and leaves out the
+timing-driven passes, so its slack is not the release's.
 
 ## Rebuild and hand-off
 
