@@ -122,14 +122,15 @@ bad-quiet-rail: | $(BAD)
 	$(RUN_CHECK) $(BAD)/quiet_rail.tcl
 	! ODB=$(BAD)/quiet_rail.odb $(RUN_CHECK) checks/quiet_rail_check.tcl
 
-# Every cell with an SLVT twin swapped to it
+# Every cell with an SLVT twin swapped to it, but for the dont_touch
+# spares, which odb refuses to swap
 bad-slvt-share: | $(BAD)
 	printf '%s\n' 'read_db $(FINAL)' \
 	  'if { [[ord::get_db] findMaster INVx1_ASAP7_75t_SL] == "NULL" } {' \
 	  '  read_lef -library $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef' \
 	  '}' \
 	  'foreach inst [[ord::get_db_block] getInsts] {' \
-	  '  if { [regexp {^(.*_ASAP7_75t_)(R|L)$$} [[$$inst getMaster] getName] -> base] } {' \
+	  '  if { ![$$inst isDoNotTouch] && [regexp {^(.*_ASAP7_75t_)(R|L)$$} [[$$inst getMaster] getName] -> base] } {' \
 	  '    set twin [[ord::get_db] findMaster $${base}SL]' \
 	  '    if { $$twin != "NULL" } { $$inst swapMaster $$twin }' \
 	  '  }' \

@@ -284,6 +284,13 @@ the 122 spare clock pins as tied to a constant:
     CI-CHECK func: 122 unclocked pins tied to a constant by a tie cell
     PASS  utilization                  53.0 % (16396 of 30907 um2, ceiling 54 %)
 
+``make checks-bad`` then ran on release 1.2 (with release 1.0's
+floorplan and run 12's final database), and every target but one saw its
+check fail on the spoiled copy, the spare check's two included. The SLVT
+spoil stopped with ODB-0368, because odb will not swap the master of a
+dont_touch spare. It now leaves the spares as they are, and its check
+then failed as it should (98.2% SLVT).
+
 10. Not run
 ===========
 
