@@ -73,13 +73,13 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=alarm",
+      "+test=alarm,alarm_status",
       "+test=backpressure",
       "+test=backpressure +seed=3",
       "+test=stall,overflow",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=registers",
+      "+test=registers,revision",
       "+test=review",
       "+test=review +seed=7",
       "+test=throttle",

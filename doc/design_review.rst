@@ -300,10 +300,12 @@ Each is listed with its fix and the run that covers it (records
 4. Changes after the RTL freeze
 ===============================
 
-The RTL was frozen for release 1.0. One functional change has been made
-since, for release 1.1, because the Rovuma-RAST Interface (Section 4) now
-specifies the ``DROOP_PEAK`` register. It is applied to release 1.0's
-routed database as an ECO (record ``runs/11_droop_peak_eco.rst``).
+The RTL was frozen for release 1.0. One functional change was made for
+release 1.1, because the Rovuma-RAST Interface (Section 4) now specifies
+the ``DROOP_PEAK`` register. It is applied to release 1.0's routed database
+as an ECO (record ``runs/11_droop_peak_eco.rst``). Release 1.3 adds the
+``REVISION`` register and the ``STATUS.ALARM`` bit of the same section,
+made in the metal layers alone on release 1.2's spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +331,37 @@ routed database as an ECO (record ``runs/11_droop_peak_eco.rst``).
        signoff ``equiv`` and ``frozen`` on the ECO
      - closed (run 11: the runs pass, the planted fault is caught, and
        release 1.1 is signed off)
+   * - CH-2
+     - Software cannot tell which release it runs on, because every
+       release answers the same at each mapped address.
+     - low
+     - ``REVISION`` at 0x024 in ``rast_apb``, read-only and answered in
+       the APB domain with 0x0000_0103, so it reads the same while the
+       core is in reset. Addresses from 0x028 up end with
+       ``apb_pslverr``, and ``rast_cdc`` is unchanged.
+     - ``test=registers,revision``, ``test=reset_core``,
+       ``test=reset_apb``, planted fault ``revision_minor_wrong``;
+       signoff ``equiv`` and ``frozen`` on the ECO
+     - open (the runs pass on the RTL and the planted fault is caught;
+       release 1.3's layout is not signed off)
+   * - CH-3
+     - An alarm shorter than the software's polling interval is missed,
+       because ``STATUS.THROTTLE`` falls when the hold ends. A clear can
+       meet a new alarm in the same ``clk`` cycle.
+     - medium
+     - Sticky ``STATUS.ALARM`` (bit 2) in ``rast_regs``, set at the edge
+       after the alarm register is high and cleared by a write of 1 to
+       bit 2. A new alarm wins over a clear in the same cycle, as for
+       ``STATUS.OVERFLOW``. Of the two resets, only the core reset clears
+       the bit.
+     - ``test=alarm,alarm_status`` (a one-cycle alarm two cycles before,
+       one cycle before, in and one cycle after a clear's own core cycle),
+       the ``STATUS`` reference in every run, ``test=reset_core``,
+       ``test=reset_apb``, ``test=throttle_wrap`` (``THROTTLE_COUNT``
+       through 0xFFFF to 0), planted faults ``alarm_clear_wins`` and ``alarm_set_late``; signoff
+       ``equiv`` and ``frozen`` on the ECO
+     - open (the runs pass on the RTL and both planted faults are caught;
+       release 1.3's layout is not signed off)
 
 
 5. Findings of the release 1.1 review

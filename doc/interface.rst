@@ -79,7 +79,7 @@ In tile coordinates the beat covers pixels x = 8 (s mod 2) + 4 (m mod 2)
 ============
 
 The registers are 32 bits wide at the byte addresses below. An access to
-an address of 0x024 or above, to an address that is not a multiple of four,
+an address of 0x028 or above, to an address that is not a multiple of four,
 or a write to a read-only register ends with ``apb_pslverr`` high, changes
 nothing and reads 0. Registers of the core domain answer with
 ``apb_pslverr`` high and read 0 while the APB side sees the core in reset.
@@ -97,12 +97,15 @@ Address    Name                Domain  Access  Reset         Fields
 0x008      ``CONFIG``          core    RW      0x0000_2801   [0] sensor enable, [13:8] alarm threshold
 0x00C      ``THROTTLE_HOLD``   core    RW      0x0000_0040   [15:0] alarm-low cycles before lanes reopen
 0x010      ``STATUS``          core    RW1C    0x0000_0000   [0] OVERFLOW (sticky, write 1 to clear),
-                                                             [1] THROTTLE (read-only, lanes stopped)
+                                                             [1] THROTTLE (read-only, lanes stopped),
+                                                             [2] ALARM (sticky, write 1 to clear)
 0x014      ``TILE_COUNT``      core    RO      0x0000_0000   tiles whose last beat has left (wraps)
 0x018      ``BLEND_COUNT``     core    RO      0x0000_0000   blends over all lanes (wraps)
 0x01C      ``THROTTLE_COUNT``  core    RO      0x0000_0000   [15:0] throttle events (wraps)
 0x020      ``DROOP_PEAK``      core    RW      0x0000_0000   [5:0] highest droop code while the sensor is
                                                              enabled, since reset or the last write
+0x024      ``REVISION``        APB     RO      0x0000_0103   [15:8] major release number,
+                                                             [7:0] minor release number
 =========  ==================  ======  ======  ============  ================================================
 
 Fields not listed read 0 and ignore writes. ``CONFIG`` bit 0 enables the
@@ -113,6 +116,27 @@ registers one cycle after they happen. ``STATUS.THROTTLE`` is high while
 the throttle holds the lanes, and ``pm_throttle_ack`` is high while the
 throttle is active and every lane clock is stopped. The blend counter counts the lane cycles
 actually spent, so it does not advance while the lanes are throttled.
+
+``STATUS.ALARM`` is set at the ``clk`` edge after the alarm register of
+the droop control (the register behind ``pm_droop_alarm``) is high, and it
+stays set until software writes 1 to bit 2, so software sees an alarm that
+rose and fell between two reads. A write of 1 to bit 2 in the same cycle
+as a new alarm (the alarm register high) leaves the bit set, as for
+``STATUS.OVERFLOW``. A write of 0 to bit 2 changes nothing. A core reset
+clears bit 2 and wins over the alarm register while it lasts, and an alarm
+register that is still high after the reset sets the bit again at the next
+edge. ``THROTTLE_COUNT`` counts throttle events, each the
+start of a throttle, not alarms: an alarm that returns while the throttle
+holds the lanes sets ``STATUS.ALARM`` again but adds no count. The count
+wraps from 0xFFFF to 0.
+
+``REVISION`` tells software which release of the block it runs on: bits
+15:8 hold the major and bits 7:0 the minor release number, 0x0000_0103 for
+release 1.3. It is read-only and answered in the APB domain, so it can be
+read while the core is in reset, and a write to it ends with
+``apb_pslverr`` high. Releases before 1.3 have no ``REVISION`` register and
+answer 0x024 with ``apb_pslverr`` high, which software can take for
+release 1.2 or earlier.
 
 ``DROOP_PEAK`` records the highest ``pm_droop_code`` value seen with the
 sensor enabled. In each ``clk`` cycle in which

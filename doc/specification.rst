@@ -529,9 +529,10 @@ the core ignores the request until it has seen it low. Neither reset alone
 can then replay or invent a write.
 
 The APB side decodes the word address from ``apb_paddr[5:2]``, and words 0
-to 8 are mapped. ``ID`` and ``SCRATCH`` (words 0 and 1) are answered in the
-APB domain, and every other mapped word crosses. The crossing carries the
-low three bits of the word address as the register index, so
+to 9 are mapped. ``ID``, ``SCRATCH`` and ``REVISION`` (words 0, 1 and 9)
+are answered in the APB domain, and every other mapped word crosses. The
+crossing carries the low three bits of the word address as the register
+index, so
 ``DROOP_PEAK`` (word 8) crosses as index 0. No other core-domain register
 uses index 0, because ``ID`` never crosses.
 
@@ -539,6 +540,23 @@ uses index 0, because ``ID`` never crosses.
 on the layout of release 1.0. For that reason the index stays three bits
 wide and ``rast_cdc`` is unchanged, so the change is confined to the decode
 in ``rast_apb`` and the new register in ``rast_regs``.
+
+``REVISION`` (word 9) and ``STATUS.ALARM`` are the register change of
+release 1.3, made in the metal layers of release 1.2 on its spare cells
+(Section 9.6). ``REVISION`` is a constant answered in the APB domain, so
+the crossing is unchanged, and ``STATUS.ALARM`` is one new flop in
+``rast_regs`` with its read-data bit in the crossing's read hold.
+
+``REVISION`` holds the major release number in bits 15:8 and the minor
+number in bits 7:0. In the layout, the data pin of each APB read-data flop
+whose ``REVISION`` bit is 1 takes the flop's old data ORed with the
+``REVISION`` read select, built from spare gates, and the other bits are
+untouched. A later metal-only release raises the minor number in the
+metal layers alone: a bit that becomes 1 gets the same OR from a spare
+gate of a cluster near its read-data flop, and a bit that becomes 0 has
+its flop's data pin joined to the old read data again. A release that
+changes the base layers raises the major number and sets the minor
+number to 0.
 
 8.4 Droop sensor and throttle
 -----------------------------
@@ -559,7 +577,10 @@ during the hold reloads the counter.
 
 The sensor's code output is also registered once, and that register drives
 ``pm_droop_code`` and feeds ``DROOP_PEAK`` in ``rast_regs``, whose update
-rule is given in the Rovuma-RAST Interface, Section 4.
+rule is given in the Rovuma-RAST Interface, Section 4. The alarm register
+also sets the sticky ``STATUS.ALARM`` bit at the next edge, so software
+sees an alarm that rose and fell between two reads. ``THROTTLE_COUNT``
+counts the starts of throttles, not alarms.
 
 8.5 Scan
 --------

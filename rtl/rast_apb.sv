@@ -33,7 +33,10 @@ module rast_apb (
   localparam logic [3:0]  WORD_SCRATCH        = 4'd1;
   localparam logic [3:0]  WORD_TILE_COUNT     = 4'd5;
   localparam logic [3:0]  WORD_DROOP_PEAK     = 4'd8;
+  localparam logic [3:0]  WORD_REVISION       = 4'd9;
   localparam logic [31:0] ID_VALUE            = 32'h5241_5354;
+  // Release 1.3: major number in bits 15:8, minor number in bits 7:0
+  localparam logic [31:0] REVISION_VALUE      = 32'h0000_0103;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -65,10 +68,11 @@ module rast_apb (
   assign word      = apb_paddr[5:2];
   assign mapped    = (apb_paddr[11:6] == 6'd0)
                   && (apb_paddr[1:0] == 2'd0)
-                  && (word <= WORD_DROOP_PEAK);
+                  && (word <= WORD_REVISION);
   assign read_only = (word == WORD_ID)
-                  || ((word >= WORD_TILE_COUNT) && (word < WORD_DROOP_PEAK));
-  assign core_word = (word != WORD_ID) && (word != WORD_SCRATCH);
+                  || ((word >= WORD_TILE_COUNT) && (word < WORD_DROOP_PEAK))
+                  || (word == WORD_REVISION);
+  assign core_word = (word != WORD_ID) && (word != WORD_SCRATCH) && (word != WORD_REVISION);
 
   // A transfer that this logic had already taken when an APB reset began is
   // refused if the master still holds it afterwards, so a write that may have
@@ -115,7 +119,11 @@ module rast_apb (
             state_next    = STATE_RESPOND;
             scratch_write = apb_pwrite;
             if (!apb_pwrite) begin
-              response_data = (word == WORD_SCRATCH) ? scratch : ID_VALUE;
+              case (word)
+                WORD_SCRATCH:  response_data = scratch;
+                WORD_REVISION: response_data = REVISION_VALUE;
+                default:       response_data = ID_VALUE;
+              endcase
             end
           end else if (cdc_busy) begin
             state_next = STATE_LAUNCH;

@@ -24,6 +24,7 @@ module rast_regs #(
   input  logic [LANES-1:0] blend,
   input  logic             throttle,
   input  logic             throttle_start,
+  input  logic             alarm,
   input  logic [5:0]       droop_code,
 
   // Configuration
@@ -47,6 +48,7 @@ module rast_regs #(
   logic [2:0]       blend_sum;
 
   logic             overflow_flag;
+  logic             alarm_flag;
   logic [31:0]      tile_count;
   logic [31:0]      blend_count;
   logic [15:0]      throttle_count;
@@ -56,6 +58,7 @@ module rast_regs #(
   logic             write_config;
   logic             write_hold;
   logic             clear_overflow;
+  logic             clear_alarm;
   logic             write_peak;
 
   // ---------------------------------------------------------------------------
@@ -88,6 +91,7 @@ module rast_regs #(
   assign write_config   = access && write && (index == WORD_CONFIG);
   assign write_hold     = access && write && (index == WORD_THROTTLE_HOLD);
   assign clear_overflow = access && write && (index == WORD_STATUS) && wdata[0];
+  assign clear_alarm    = access && write && (index == WORD_STATUS) && wdata[2];
   assign write_peak     = access && write && (index == WORD_DROOP_PEAK);
 
   always_ff @(posedge clk) begin
@@ -114,6 +118,18 @@ module rast_regs #(
       overflow_flag <= 1'b1;
     end else if (clear_overflow) begin
       overflow_flag <= 1'b0;
+    end
+  end
+
+  // STATUS.ALARM is set at the edge after the alarm register is high, and an
+  // alarm wins over a clear in the same cycle, as for the overflow.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alarm_flag <= 1'b0;
+    end else if (alarm) begin
+      alarm_flag <= 1'b1;
+    end else if (clear_alarm) begin
+      alarm_flag <= 1'b0;
     end
   end
 
@@ -170,6 +186,7 @@ module rast_regs #(
       WORD_STATUS: begin
         rdata[0] = overflow_flag;
         rdata[1] = throttle;
+        rdata[2] = alarm_flag;
       end
       WORD_TILE_COUNT: begin
         rdata = tile_count;

@@ -330,6 +330,7 @@ module rovuma_rast #(
     .blend           (lane_blend),
     .throttle        (throttle),
     .throttle_start  (throttle_start),
+    .alarm           (pm_droop_alarm),
     .droop_code      (pm_droop_code),
     .sensor_enable   (sensor_enable),
     .alarm_threshold (alarm_threshold),

@@ -56,20 +56,28 @@ module rovuma_rast_tb;
   localparam logic [11:0] ADDR_BLEND_COUNT    = 12'h018;
   localparam logic [11:0] ADDR_THROTTLE_COUNT = 12'h01C;
   localparam logic [11:0] ADDR_DROOP_PEAK     = 12'h020;
-  localparam logic [11:0] ADDR_FIRST_UNMAPPED = 12'h024;
+  localparam logic [11:0] ADDR_REVISION       = 12'h024;
+  localparam logic [11:0] ADDR_FIRST_UNMAPPED = 12'h028;
 
-  localparam logic [31:0] ID_VALUE     = 32'h5241_5354;
-  localparam logic [31:0] CONFIG_RESET = 32'h0000_2801;
-  localparam logic [31:0] CONFIG_MASK  = 32'h0000_3F01;
-  localparam logic [31:0] HOLD_RESET   = 32'h0000_0040;
-  localparam logic [31:0] HOLD_MASK    = 32'h0000_FFFF;
-  localparam logic [31:0] PEAK_MASK    = 32'h0000_003F;
+  localparam logic [31:0] ID_VALUE       = 32'h5241_5354;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
+  localparam logic [31:0] CONFIG_RESET   = 32'h0000_2801;
+  localparam logic [31:0] CONFIG_MASK    = 32'h0000_3F01;
+  localparam logic [31:0] HOLD_RESET     = 32'h0000_0040;
+  localparam logic [31:0] HOLD_MASK      = 32'h0000_FFFF;
+  localparam logic [31:0] PEAK_MASK      = 32'h0000_003F;
 
-  // DROOP_PEAK reference. The core reset acts on the register a few cycles
-  // after rst_n changes, so the reference allows both values meanwhile.
-  localparam int unsigned PEAK_RESET_ENTRY_CYCLES = 4;
-  localparam int unsigned PEAK_RESET_EXIT_CYCLES  = 8;
-  localparam int unsigned PEAK_SETTLE_CYCLES      = 4;
+  // STATUS fields
+  localparam logic [31:0] STATUS_OVERFLOW = 32'h0000_0001;
+  localparam logic [31:0] STATUS_THROTTLE = 32'h0000_0002;
+  localparam logic [31:0] STATUS_ALARM    = 32'h0000_0004;
+
+  // DROOP_PEAK and STATUS.ALARM references. The core reset acts on the
+  // registers a few cycles after rst_n changes, so the references allow
+  // both values meanwhile.
+  localparam int unsigned RESET_ENTRY_CYCLES = 4;
+  localparam int unsigned RESET_EXIT_CYCLES  = 8;
+  localparam int unsigned PEAK_SETTLE_CYCLES = 4;
 
   // Timed writes. A transfer started on an anchor pclk edge finds no clk edge
   // at any pclk edge of its span, so transfers from anchors of the same
@@ -85,6 +93,26 @@ module rovuma_rast_tb;
   localparam logic [31:0] PEAK_CONFIG_OFF   = 32'h0000_3F00;
   localparam int unsigned PEAK_TIMED_HITS   = 3;
   localparam int unsigned PEAK_RANDOM_STEPS = 240;
+
+  // alarm_status run, at an alarm threshold of 36. The calibration write
+  // lowers the threshold from 37, so it shows at the sensor pins.
+  localparam logic [31:0] ALARM_CONFIG_ON     = 32'h0000_2401;
+  localparam logic [31:0] ALARM_CONFIG_OFF    = 32'h0000_2400;
+  localparam logic [31:0] ALARM_CONFIG_CAL    = 32'h0000_2501;
+  localparam int unsigned ALARM_PULSE_LEVEL   = 50;
+  localparam int unsigned ALARM_QUIET_LEVEL   = 5;
+  localparam int unsigned ALARM_SETTLE_EDGES  = 6;
+  localparam int unsigned STATUS_HOLD         = 4;
+  localparam int unsigned STATUS_LONG_HOLD    = 1000;
+  localparam int unsigned ALARM_TIMED_HITS    = 2;
+  localparam int unsigned ALARM_RANDOM_STEPS  = 200;
+
+  // throttle_wrap run. With THROTTLE_HOLD at 0 the lanes reopen three edges
+  // after a one-cycle alarm at the sensor, so pulses five cycles apart are
+  // separate throttles.
+  localparam int unsigned WRAP_SPACING_CYCLES = 5;
+  localparam int unsigned WRAP_READ_EVERY     = 8192;
+  localparam logic [31:0] COUNT_MASK          = 32'h0000_FFFF;
 
   // ===========================================================================
   // Ports
@@ -257,11 +285,33 @@ module rovuma_rast_tb;
   longint       peak_timed_cycle;
   logic [5:0]   peak_timed_data;
   int unsigned  same_cycle_hits;
-  int unsigned  peak_reset_cycles;
-  int unsigned  peak_run_cycles;
+  int unsigned  core_reset_cycles;
+  int unsigned  core_run_cycles;
   int unsigned  peak_widest;
 
+  // STATUS.ALARM reference, the same scheme with the set {0, 1}
+  logic [1:0]   alarm_values;
+  logic [1:0]   alarm_pending;
+  logic [1:0]   alarm_written;
+  logic [1:0]   alarm_read_values;
+  bit           alarm_write_open;
+  bit           alarm_read_open;
+  bit           alarm_write_clear;
+  bit           alarm_timed;
+  longint       alarm_timed_cycle;
+  bit           alarm_timed_clear;
+  int unsigned  alarm_hits;
+
+  // Alarm register and throttle seen at the ports
+  bit           alarm_watch_on;
+  longint       alarm_first_cycle;
+  longint       alarm_last_cycle;
+  int unsigned  ack_rises = 0;
+  int unsigned  ack_falls = 0;
+  logic         ack_before = 1'b0;
+
   // Timed writes
+  longint       timed_cycle;
   longint       anchor_phase_ps;
   longint       anchor_write_offset;
   longint       anchor_done_offset;
@@ -291,6 +341,26 @@ module rovuma_rast_tb;
     if (lanes_idle) begin
       idle_edges <= idle_edges + 1;
     end
+  end
+
+  // Cycles of the alarm register, and throttle edges at the ports
+  always @(negedge clk) begin
+    if (alarm_watch_on && pm_droop_alarm === 1'b1) begin
+      if (alarm_first_cycle < 0) begin
+        alarm_first_cycle = cycle;
+      end
+      alarm_last_cycle = cycle;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pm_throttle_ack === 1'b1 && ack_before === 1'b0) begin
+      ack_rises <= ack_rises + 1;
+    end
+    if (pm_throttle_ack === 1'b0 && ack_before === 1'b1) begin
+      ack_falls <= ack_falls + 1;
+    end
+    ack_before <= pm_throttle_ack;
   end
 
   // scan_in toggles freely, because functional mode must ignore it
@@ -421,6 +491,7 @@ module rovuma_rast_tb;
       ADDR_BLEND_COUNT:    return "BLEND_COUNT";
       ADDR_THROTTLE_COUNT: return "THROTTLE_COUNT";
       ADDR_DROOP_PEAK:     return "DROOP_PEAK";
+      ADDR_REVISION:       return "REVISION";
       default:             return $sformatf("0x%03h", address);
     endcase
   endfunction
@@ -531,10 +602,13 @@ module rovuma_rast_tb;
     forever begin
       wait (apb_request);
       peak_transfer_begin(apb_request_write, apb_request_address, apb_request_wdata);
+      alarm_transfer_begin(apb_request_write, apb_request_address, apb_request_wdata);
       apb_transfer_phases(apb_request_write, apb_request_address, apb_request_wdata,
                           apb_response_rdata, apb_response_error, apb_response_aborted);
       peak_transfer_end(apb_request_write, apb_request_address,
                         apb_response_rdata, apb_response_error, apb_response_aborted);
+      alarm_transfer_end(apb_request_write, apb_request_address,
+                         apb_response_rdata, apb_response_error, apb_response_aborted);
       apb_request = 1'b0;
       -> apb_finished;
     end
@@ -639,10 +713,10 @@ module rovuma_rast_tb;
     if (values == '0) begin
       return '0;
     end
-    if (peak_reset_cycles > PEAK_RESET_ENTRY_CYCLES) begin
+    if (core_reset_cycles > RESET_ENTRY_CYCLES) begin
       return 64'd1;
     end
-    if (peak_reset_cycles > 0 || peak_run_cycles <= PEAK_RESET_EXIT_CYCLES) begin
+    if (core_reset_cycles > 0 || core_run_cycles <= RESET_EXIT_CYCLES) begin
       return values | 64'd1;
     end
     return values;
@@ -665,23 +739,79 @@ module rovuma_rast_tb;
     return {"{", text, "}"};
   endfunction
 
-  // The enable is the sensor's en pin, which is CONFIG bit 0, and the code is
-  // pm_droop_code, both as they stand in the cycle that this edge ends.
-  always @(posedge clk) begin : peak_reference
+  // ===========================================================================
+  // STATUS.ALARM reference
+  // ===========================================================================
+
+  // Bit v of a set is high when ALARM may be v. The alarm register high in
+  // a cycle sets ALARM at the edge that ends it, whatever is written.
+  function automatic logic [1:0] alarm_step(input logic [1:0] values, input logic alarm);
+    if (values == '0) begin
+      return values;
+    end
+    if ($isunknown(alarm)) begin
+      return 2'b11;
+    end
+    return alarm ? 2'b10 : values;
+  endfunction
+
+  // A STATUS write in this cycle, from any of the values
+  function automatic logic [1:0] alarm_load(input logic [1:0] values, input bit clear, input logic alarm);
+    if (values == '0) begin
+      return '0;
+    end
+    if (clear && alarm === 1'b0) begin
+      return 2'b01;
+    end
+    return alarm_step(values, alarm);
+  endfunction
+
+  function automatic logic [1:0] alarm_reset_rule(input logic [1:0] values);
+    if (values == '0) begin
+      return '0;
+    end
+    if (core_reset_cycles > RESET_ENTRY_CYCLES) begin
+      return 2'b01;
+    end
+    if (core_reset_cycles > 0 || core_run_cycles <= RESET_EXIT_CYCLES) begin
+      return values | 2'b01;
+    end
+    return values;
+  endfunction
+
+  function automatic string alarm_set_text(input logic [1:0] values);
+    case (values)
+      2'b01:   return "{0}";
+      2'b10:   return "{1}";
+      2'b11:   return "{0 1}";
+      default: return "{}";
+    endcase
+  endfunction
+
+  // ===========================================================================
+  // Register references
+  // ===========================================================================
+
+  // The enable is the sensor's en pin, which is CONFIG bit 0, the code is
+  // pm_droop_code and the alarm is pm_droop_alarm, all as they stand in the
+  // cycle that this edge ends.
+  always @(posedge clk) begin : register_reference
     logic       enable;
     logic [5:0] code;
+    logic       alarm;
     enable = rast_sensor_pkg::enable_pin;
     code   = pm_droop_code;
+    alarm  = pm_droop_alarm;
 
     if (rst_n === 1'b1) begin
-      peak_reset_cycles = 0;
-      if (peak_run_cycles <= PEAK_RESET_EXIT_CYCLES) begin
-        peak_run_cycles = peak_run_cycles + 1;
+      core_reset_cycles = 0;
+      if (core_run_cycles <= RESET_EXIT_CYCLES) begin
+        core_run_cycles = core_run_cycles + 1;
       end
     end else begin
-      peak_run_cycles = 0;
-      if (peak_reset_cycles <= PEAK_RESET_ENTRY_CYCLES) begin
-        peak_reset_cycles = peak_reset_cycles + 1;
+      core_run_cycles = 0;
+      if (core_reset_cycles <= RESET_ENTRY_CYCLES) begin
+        core_reset_cycles = core_reset_cycles + 1;
       end
     end
 
@@ -703,8 +833,27 @@ module rovuma_rast_tb;
       peak_values = peak_reset_rule(peak_step(peak_values, enable, code));
     end
 
-    if ($countones(peak_values) > peak_widest && rst_n === 1'b1 && peak_run_cycles > PEAK_RESET_EXIT_CYCLES) begin
+    if ($countones(peak_values) > peak_widest && rst_n === 1'b1 && core_run_cycles > RESET_EXIT_CYCLES) begin
       peak_widest = $countones(peak_values);
+    end
+
+    // STATUS.ALARM
+    if (alarm_read_open) begin
+      alarm_read_values = alarm_read_values | alarm_values;
+    end
+
+    if (alarm_write_open) begin
+      alarm_written = alarm_reset_rule(alarm_step(alarm_written, alarm)
+                                       | alarm_load(alarm_pending, alarm_write_clear, alarm));
+      alarm_pending = alarm_reset_rule(alarm_step(alarm_pending, alarm));
+      alarm_values  = alarm_pending | alarm_written;
+    end else if (alarm_timed && cycle == alarm_timed_cycle) begin
+      if (alarm === 1'b1 && alarm_timed_clear) begin
+        alarm_hits = alarm_hits + 1;
+      end
+      alarm_values = alarm_reset_rule(alarm_load(alarm_values, alarm_timed_clear, alarm));
+    end else begin
+      alarm_values = alarm_reset_rule(alarm_step(alarm_values, alarm));
     end
   end
 
@@ -759,6 +908,53 @@ module rovuma_rast_tb;
     end
   endtask
 
+  // Every STATUS transfer passes here, in the same way
+  task automatic alarm_transfer_begin(input bit write, input logic [11:0] address, input logic [31:0] wdata);
+    if (address != ADDR_STATUS) begin
+      return;
+    end
+    if (write) begin
+      if (!alarm_timed) begin
+        alarm_write_clear = wdata[2];
+        alarm_pending     = alarm_values;
+        alarm_written     = '0;
+        alarm_write_open  = 1'b1;
+      end
+    end else begin
+      alarm_read_values = '0;
+      alarm_read_open   = 1'b1;
+    end
+  endtask
+
+  task automatic alarm_transfer_end(input bit          write,
+                                    input logic [11:0] address,
+                                    input logic [31:0] rdata,
+                                    input bit          error,
+                                    input bit          aborted);
+    if (address != ADDR_STATUS) begin
+      return;
+    end
+    if (write) begin
+      if (!alarm_timed) begin
+        alarm_write_open = 1'b0;
+        if (error || aborted) begin
+          alarm_values = alarm_pending | alarm_written;
+        end else begin
+          alarm_values = alarm_written;
+        end
+        if (alarm_values == '0) begin
+          bench_fail("STATUS write ended before the reference saw a clk cycle of it");
+        end
+      end
+    end else begin
+      alarm_read_open = 1'b0;
+      if (!error && !aborted && (rdata[31:3] !== '0 || alarm_read_values[rdata[2]] !== 1'b1)) begin
+        bench_fail($sformatf("STATUS read %h, the reference allows ALARM %s over the transfer",
+                             rdata, alarm_set_text(alarm_read_values)));
+      end
+    end
+  endtask
+
   // A directed step, where the reference must hold exactly the expected code
   task automatic check_peak(input logic [5:0] expected);
     repeat (PEAK_SETTLE_CYCLES) @(posedge clk);
@@ -773,6 +969,20 @@ module rovuma_rast_tb;
   task automatic check_peak_reference();
     logic [31:0] rdata;
     apb_read(ADDR_DROOP_PEAK, rdata);
+  endtask
+
+  // A directed step, where the reference must hold exactly the expected bit
+  task automatic check_alarm(input bit expected);
+    logic [31:0] status;
+    repeat (PEAK_SETTLE_CYCLES) @(posedge clk);
+    if (alarm_values !== (expected ? 2'b10 : 2'b01)) begin
+      bench_fail($sformatf("STATUS.ALARM reference holds %s, the test expects %0d",
+                           alarm_set_text(alarm_values), expected));
+    end
+    apb_read(ADDR_STATUS, status);
+    if (status[2] !== expected) begin
+      bench_fail($sformatf("STATUS read %h, expected ALARM %0d", status, expected));
+    end
   endtask
 
   // Sets the droop level and waits until pm_droop_code shows it
@@ -889,6 +1099,26 @@ module rovuma_rast_tb;
     $display("pm_droop_code follows the droop level after %0d cycles", droop_latency);
   endtask
 
+  // Cycles from a droop level to pm_droop_alarm, which must match the code's
+  task automatic measure_alarm_latency(input int unsigned level);
+    longint set_cycle;
+    int     latency;
+    set_droop(level);
+    set_cycle = cycle;
+    while (pm_droop_alarm !== 1'b1) begin
+      @(negedge clk);
+      if (cycle - set_cycle > 8) begin
+        bench_fail($sformatf("pm_droop_alarm did not rise in 8 cycles of droop level %0d", level));
+      end
+    end
+    latency = int'(cycle - set_cycle);
+    $display("pm_droop_alarm follows the droop level after %0d cycles", latency);
+    if (latency != droop_latency) begin
+      bench_fail($sformatf("pm_droop_alarm follows the droop level after %0d cycles, pm_droop_code after %0d",
+                           latency, droop_latency));
+    end
+  endtask
+
   task automatic droop_pulse(input longint at_cycle, input int unsigned level, input int unsigned base);
     @(negedge clk);
     while (cycle < at_cycle) begin
@@ -921,8 +1151,8 @@ module rovuma_rast_tb;
   // A write in a predicted core cycle, with pm_droop_code at code for the
   // one cycle that lies offset cycles from it and at base otherwise. Every
   // core register is written through the same crossing, so the calibrated
-  // cycle holds for DROOP_PEAK too. A CONFIG write must change a sensor pin,
-  // which confirms the prediction each time.
+  // cycle holds for DROOP_PEAK and STATUS too. A CONFIG write must change a
+  // sensor pin, which confirms the prediction each time.
   task automatic timed_write(input logic [11:0] address,
                              input logic [31:0] data,
                              input int unsigned code,
@@ -937,6 +1167,7 @@ module rovuma_rast_tb;
 
     find_anchor(1'b1, anchor_cycle);
     write_cycle = anchor_cycle + anchor_write_offset;
+    timed_cycle = write_cycle;
     pulse_cycle = write_cycle + longint'(offset) - longint'(droop_latency);
     if (pulse_cycle <= cycle + 1) begin
       bench_fail($sformatf("timed write: the droop pulse for cycle %0d cannot be set from cycle %0d", pulse_cycle, cycle));
@@ -945,6 +1176,11 @@ module rovuma_rast_tb;
       peak_timed_cycle = write_cycle;
       peak_timed_data  = data[5:0];
       peak_timed       = 1'b1;
+    end
+    if (address == ADDR_STATUS) begin
+      alarm_timed_cycle = write_cycle;
+      alarm_timed_clear = data[2];
+      alarm_timed       = 1'b1;
     end
     pulse_done = 1'b0;
     fork
@@ -970,7 +1206,8 @@ module rovuma_rast_tb;
                              pin_change_cycle, write_cycle + 1));
       end
     end
-    peak_timed = 1'b0;
+    peak_timed  = 1'b0;
+    alarm_timed = 1'b0;
   endtask
 
   // ===========================================================================
@@ -1173,6 +1410,43 @@ module rovuma_rast_tb;
     rast_sensor_pkg::droop_level = level;
   endtask
 
+  // One cycle of the alarm register, from one cycle of a high level
+  task automatic single_alarm(input int unsigned level, input int unsigned base);
+    alarm_first_cycle = -1;
+    alarm_last_cycle  = -1;
+    alarm_watch_on    = 1'b1;
+    set_droop(level);
+    set_droop(base);
+    repeat (ALARM_SETTLE_EDGES) @(posedge clk);
+    alarm_watch_on = 1'b0;
+    if (alarm_first_cycle < 0 || alarm_last_cycle != alarm_first_cycle) begin
+      bench_fail($sformatf("one cycle of droop level %0d gave pm_droop_alarm high from cycle %0d to %0d",
+                           level, alarm_first_cycle, alarm_last_cycle));
+    end
+  endtask
+
+  task automatic core_reset_begin();
+    @(posedge clk);
+    #(0.4 * period_ns);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_end();
+    @(posedge clk);
+    #(0.45 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // An APB reset with no transfer in flight
+  task automatic apb_reset();
+    @(posedge pclk);
+    #1.7;
+    presetn = 1'b0;
+    repeat (6) @(posedge pclk);
+    #0.9;
+    presetn = 1'b1;
+  endtask
+
   // Starts a write that presetn interrupts in its setup phase (edges < 0) or
   // after the given number of access-phase edges, then releases presetn.
   task automatic interrupted_write(input logic [11:0] address, input logic [31:0] wdata, input int edges);
@@ -1281,6 +1555,7 @@ module rovuma_rast_tb;
         bench_fail("alarm or throttle with the sensor disabled");
       end
     end
+    check_read(ADDR_STATUS, 32'h0, STATUS_ALARM);
     set_droop(0);
     repeat (8) @(posedge clk);
     check_read(ADDR_DROOP_PEAK, 32'h0);
@@ -1333,7 +1608,7 @@ module rovuma_rast_tb;
     end
 
     // Lanes held
-    check_read(ADDR_STATUS, 32'h2, 32'h2);
+    check_read(ADDR_STATUS, STATUS_THROTTLE | STATUS_ALARM, STATUS_THROTTLE | STATUS_ALARM);
     apb_read(ADDR_BLEND_COUNT, blends_first);
     repeat (50) @(posedge clk);
     apb_read(ADDR_BLEND_COUNT, blends_second);
@@ -1382,7 +1657,7 @@ module rovuma_rast_tb;
     end
 
     end_case(0, cases[0].overflow);
-    check_read(ADDR_STATUS, 32'h0, 32'h2);
+    check_read(ADDR_STATUS, STATUS_ALARM, STATUS_THROTTLE | STATUS_ALARM);
     check_read(ADDR_THROTTLE_COUNT, 32'd1, 32'hFFFF);
     check_read(ADDR_DROOP_PEAK, ALARM_LEVEL);
   endtask
@@ -1469,7 +1744,7 @@ module rovuma_rast_tb;
     load_case(1, "reset_b", cases[0].in_count, cases[0].out_count);
 
     // Values that the core reset must return to their reset values
-    apb_write(ADDR_CONFIG, 32'h0000_3000);
+    apb_write(ADDR_CONFIG, 32'h0000_3001);
     apb_write(ADDR_THROTTLE_HOLD, 32'h0000_0123);
     apb_write(ADDR_SCRATCH, 32'hC0DE_5EED);
     apb_write(ADDR_DROOP_PEAK, 32'h0000_002A);
@@ -1480,6 +1755,10 @@ module rovuma_rast_tb;
     begin_case(0);
     set_droop(45);
     wait (out_next >= 6);
+
+    // STATUS.ALARM set, and the lanes held, as the reset comes
+    single_alarm(60, 45);
+    check_read(ADDR_STATUS, STATUS_ALARM, STATUS_ALARM);
 
     // A CONFIG read whose setup phase the slave takes while the core reset
     // is already asserted but not yet seen on the APB side
@@ -1511,7 +1790,7 @@ module rovuma_rast_tb;
     // The read either completed before the reset or ends in an error
     wait (background_done);
     if (background_aborted ||
-        (background_error ? background_rdata !== '0 : background_rdata !== 32'h0000_3000)) begin
+        (background_error ? background_rdata !== '0 : background_rdata !== 32'h0000_3001)) begin
       bench_fail($sformatf("CONFIG read in flight at the core reset: pslverr %b data %h, aborted %b",
                            background_error, background_rdata, background_aborted));
     end
@@ -1524,7 +1803,11 @@ module rovuma_rast_tb;
     check_error_read(ADDR_BLEND_COUNT);
     check_error_read(ADDR_DROOP_PEAK);
     check_error_write(ADDR_DROOP_PEAK, 32'h0000_0031);
+    check_error_read(ADDR_STATUS);
+    check_error_write(ADDR_STATUS, STATUS_ALARM);
     set_droop(0);
+    check_read(ADDR_REVISION, REVISION_VALUE);
+    check_error_write(ADDR_REVISION, 32'h0000_0000);
     check_read(ADDR_SCRATCH, 32'hC0DE_5EED);
     apb_write(ADDR_SCRATCH, 32'h5EED_C0DE);
     check_read(ADDR_SCRATCH, 32'h5EED_C0DE);
@@ -1552,6 +1835,7 @@ module rovuma_rast_tb;
     end
     $display("CONFIG read in the first pclk cycle after the core reset: pslverr %b data %h", config_error, config_value);
     check_read(ADDR_DROOP_PEAK, 32'h0);
+    check_read(ADDR_STATUS, 32'h0, STATUS_ALARM);
     gs_valid_pct = 90;
 
     // Counters restarted from zero with the core
@@ -1608,6 +1892,7 @@ module rovuma_rast_tb;
     interrupted_write(ADDR_CONFIG, 32'h0000_2C01, -1);
     check_read(ADDR_DROOP_PEAK, 32'd10);
     check_read(ADDR_SCRATCH, 32'h0);
+    check_read(ADDR_REVISION, REVISION_VALUE);
     apb_write(ADDR_SCRATCH, 32'h2468_ACE0);
     check_read(ADDR_SCRATCH, 32'h2468_ACE0);
 
@@ -1628,16 +1913,24 @@ module rovuma_rast_tb;
     end_case(0, cases[0].overflow);
     check_read(ADDR_DROOP_PEAK, 32'd30);
 
-    // A STATUS write-one-to-clear cut one cycle into its access phase
+    // A STATUS write-one-to-clear of OVERFLOW cut one cycle into its access
+    // phase, with STATUS.ALARM set, which both outcomes leave
     clear_case_memory();
     load_case(0, "random", 0, 0);
     set_handshakes(80, 80, 2, 10, 40);
     begin_case(0);
     wait (in_next >= cases[0].in_count / 2);
+    single_alarm(63, 10);
+    check_read(ADDR_STATUS, STATUS_ALARM, STATUS_ALARM);
     interrupted_write(ADDR_STATUS, 32'h0000_0001, 1);
     check_read(ADDR_THROTTLE_HOLD, 32'h0000_0010);
     apb_read(ADDR_STATUS, status);
     $display("STATUS after the interrupted clear: %h", status);
+    if (status[2] !== 1'b1) begin
+      bench_fail($sformatf("STATUS reads %h after the APB reset, ALARM lost", status));
+    end
+    apb_write(ADDR_STATUS, STATUS_ALARM);
+    check_read(ADDR_STATUS, 32'h0, STATUS_ALARM);
     end_case(0, status[0] | cases[0].overflow);
     check_read(ADDR_SCRATCH, 32'h0);
 
@@ -1662,16 +1955,16 @@ module rovuma_rast_tb;
   // Reset values, fields, access errors and counters
   task automatic run_registers();
     logic [31:0] patterns [4];
-    logic [11:0] read_only [4];
-    logic [11:0] unmapped [9];
-    logic [11:0] unaligned [11];
-    logic [31:0] mapped_values [9];
+    logic [11:0] read_only [5];
+    logic [11:0] unmapped [10];
+    logic [11:0] unaligned [14];
+    logic [31:0] mapped_values [10];
 
     patterns  = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
-    read_only = '{ADDR_ID, ADDR_TILE_COUNT, ADDR_BLEND_COUNT, ADDR_THROTTLE_COUNT};
-    unmapped  = '{12'h024, 12'h028, 12'h03C, 12'h040, 12'h060, 12'h100, 12'h804, 12'h820, 12'hFFC};
+    read_only = '{ADDR_ID, ADDR_TILE_COUNT, ADDR_BLEND_COUNT, ADDR_THROTTLE_COUNT, ADDR_REVISION};
+    unmapped  = '{12'h028, 12'h02C, 12'h03C, 12'h040, 12'h060, 12'h064, 12'h100, 12'h804, 12'h820, 12'hFFC};
     unaligned = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h00A, 12'h00F, 12'h012, 12'h019,
-                  12'h021, 12'h022, 12'h023};
+                  12'h021, 12'h022, 12'h023, 12'h025, 12'h026, 12'h027};
 
     // Reset values
     check_read(ADDR_ID, ID_VALUE);
@@ -1683,6 +1976,7 @@ module rovuma_rast_tb;
     check_read(ADDR_BLEND_COUNT, 32'h0);
     check_read(ADDR_THROTTLE_COUNT, 32'h0);
     check_read(ADDR_DROOP_PEAK, 32'h0);
+    check_read(ADDR_REVISION, REVISION_VALUE);
 
     // Read-write fields
     foreach (patterns[i]) begin
@@ -1719,6 +2013,7 @@ module rovuma_rast_tb;
     check_read(ADDR_TILE_COUNT, 32'h0);
     check_read(ADDR_BLEND_COUNT, 32'h0);
     check_read(ADDR_THROTTLE_COUNT, 32'h0);
+    check_read(ADDR_REVISION, REVISION_VALUE);
 
     // Refused writes leave DROOP_PEAK
     check_read(ADDR_DROOP_PEAK, 32'h0000_0033);
@@ -1738,9 +2033,9 @@ module rovuma_rast_tb;
     check_read(ADDR_STATUS, 32'h0);
     check_read(ADDR_DROOP_PEAK, 32'h0000_0033);
 
-    // Every word address, mapped up to DROOP_PEAK
+    // Every word address, mapped up to REVISION
     mapped_values = '{ID_VALUE, 32'h0BAD_F00D, 32'h0000_1E01, 32'h0000_0077, 32'h0,
-                      32'h0, 32'h0, 32'h0, 32'h0000_0033};
+                      32'h0, 32'h0, 32'h0, 32'h0000_0033, REVISION_VALUE};
     for (int address = 0; address < 4096; address += 4) begin
       if (address < int'(ADDR_FIRST_UNMAPPED)) begin
         check_read(12'(address), mapped_values[address / 4]);
@@ -1932,6 +2227,337 @@ module rovuma_rast_tb;
     $display("%0d random DROOP_PEAK reads, the reference allowed at most %0d values at once", reads, peak_widest);
   endtask
 
+  // REVISION: its value, refused writes, the words beyond it, and answers
+  // while the core is in reset and right after each reset
+  task automatic run_revision();
+    logic [31:0] patterns [4];
+    logic [11:0] beyond [5];
+    logic [11:0] aliases [7];
+
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h0000_0104, 32'h5A5A_A5A5};
+    beyond   = '{12'h025, 12'h026, 12'h027, 12'h028, 12'h02C};
+    aliases  = '{12'h064, 12'h0A4, 12'h124, 12'h224, 12'h424, 12'h824, 12'hFE4};
+
+    check_read(ADDR_REVISION, REVISION_VALUE);
+
+    // Known values in every writable register
+    apb_write(ADDR_SCRATCH, 32'h600D_CAFE);
+    apb_write(ADDR_CONFIG, 32'h0000_1F00);
+    apb_write(ADDR_THROTTLE_HOLD, 32'h0000_0099);
+    apb_write(ADDR_DROOP_PEAK, 32'h0000_0015);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+
+    // Refused writes change nothing
+    foreach (patterns[i]) begin
+      check_error_write(ADDR_REVISION, patterns[i]);
+      check_read(ADDR_REVISION, REVISION_VALUE);
+    end
+    check_read(ADDR_ID, ID_VALUE);
+    check_read(ADDR_SCRATCH, 32'h600D_CAFE);
+    check_read(ADDR_CONFIG, 32'h0000_1F00);
+    check_read(ADDR_THROTTLE_HOLD, 32'h0000_0099);
+    check_read(ADDR_STATUS, 32'h0);
+    check_read(ADDR_DROOP_PEAK, 32'h0000_0015);
+
+    // Bytes and words beyond REVISION, and word 9 under higher address bits
+    foreach (beyond[i]) begin
+      check_error_read(beyond[i]);
+      check_error_write(beyond[i], 32'hFFFF_FFFF);
+    end
+    foreach (aliases[i]) begin
+      check_error_read(aliases[i]);
+      check_error_write(aliases[i], 32'hFFFF_FFFF);
+    end
+    check_read(ADDR_SCRATCH, 32'h600D_CAFE);
+    check_read(ADDR_REVISION, REVISION_VALUE);
+
+    // Back to back with core transfers
+    apb_chained = 1'b1;
+    apb_write(ADDR_THROTTLE_HOLD, 32'h0000_0042);
+    check_read(ADDR_REVISION, REVISION_VALUE);
+    check_read(ADDR_THROTTLE_HOLD, 32'h0000_0042);
+    check_read(ADDR_REVISION, REVISION_VALUE);
+    check_error_write(ADDR_REVISION, 32'h0000_0000);
+    check_read(ADDR_CONFIG, 32'h0000_1F00);
+    apb_chained = 1'b0;
+
+    // Core reset, with REVISION answered in the APB domain throughout and
+    // read in the first pclk cycle after the release
+    core_reset_begin();
+    repeat (8) @(posedge pclk);
+    check_error_read(ADDR_CONFIG);
+    check_read(ADDR_REVISION, REVISION_VALUE);
+    check_error_write(ADDR_REVISION, 32'hFFFF_FFFF);
+    check_read(ADDR_REVISION, REVISION_VALUE);
+    check_read(ADDR_SCRATCH, 32'h600D_CAFE);
+    core_reset_end();
+    check_read(ADDR_REVISION, REVISION_VALUE);
+    repeat (8) @(posedge pclk);
+    check_read(ADDR_CONFIG, CONFIG_RESET);
+    check_read(ADDR_THROTTLE_HOLD, HOLD_RESET);
+
+    // APB reset, with REVISION the first access after it
+    apb_reset();
+    check_read(ADDR_REVISION, REVISION_VALUE);
+    check_read(ADDR_SCRATCH, 32'h0);
+  endtask
+
+  // A STATUS clear in its predicted core cycle, with the alarm register high
+  // for the one cycle that lies offset cycles from it
+  task automatic timed_alarm_clear(input int offset, input bit expected);
+    alarm_first_cycle = -1;
+    alarm_last_cycle  = -1;
+    alarm_watch_on    = 1'b1;
+    timed_write(ADDR_STATUS, STATUS_ALARM, ALARM_PULSE_LEVEL, offset, ALARM_QUIET_LEVEL);
+    repeat (ALARM_SETTLE_EDGES) @(posedge clk);
+    alarm_watch_on = 1'b0;
+    if (alarm_first_cycle != timed_cycle + offset || alarm_last_cycle != alarm_first_cycle) begin
+      bench_fail($sformatf("pm_droop_alarm high from cycle %0d to %0d, the timed clear placed it in cycle %0d only",
+                           alarm_first_cycle, alarm_last_cycle, timed_cycle + offset));
+    end
+    $display("ALARM clear in core cycle %0d, alarm register high in cycle %0d, ALARM expected %0d",
+             timed_cycle, alarm_first_cycle, expected);
+    repeat (STATUS_HOLD) @(posedge clk);
+    check_alarm(expected);
+  endtask
+
+  // STATUS.ALARM against the alarm register, a clear in the cycle of a new
+  // alarm, OVERFLOW beside it, THROTTLE_COUNT, random traffic and each reset
+  task automatic run_alarm_status();
+    logic [31:0] count_start;
+    logic [31:0] status;
+    bit          error;
+    bit          aborted;
+    logic [31:0] step_random;
+    int unsigned falls_before;
+    int unsigned reads_set;
+    int unsigned reads_clear;
+
+    // Sensor on at threshold 36 with a short hold, and the calibration
+    set_droop(ALARM_QUIET_LEVEL);
+    apb_write(ADDR_THROTTLE_HOLD, STATUS_HOLD);
+    apb_write(ADDR_CONFIG, ALARM_CONFIG_CAL);
+    calibrate_anchor(ALARM_CONFIG_ON);
+    if (anchor_done_offset <= anchor_write_offset) begin
+      bench_fail("the calibrated transfer ends before its core write");
+    end
+    measure_droop_latency(ALARM_QUIET_LEVEL + 2);
+    droop_step(ALARM_QUIET_LEVEL);
+    measure_alarm_latency(ALARM_PULSE_LEVEL);
+    droop_step(ALARM_QUIET_LEVEL);
+    repeat (STATUS_HOLD + ALARM_SETTLE_EDGES) @(posedge clk);
+    apb_write(ADDR_STATUS, STATUS_ALARM);
+    check_alarm(0);
+
+    // Quiet levels, and a high level with the sensor off, set nothing
+    repeat (40) @(posedge clk);
+    check_alarm(0);
+    apb_write(ADDR_CONFIG, ALARM_CONFIG_OFF);
+    droop_step(63);
+    repeat (20) @(posedge clk);
+    check_alarm(0);
+    droop_step(ALARM_QUIET_LEVEL);
+    apb_write(ADDR_CONFIG, ALARM_CONFIG_ON);
+
+    // A one-cycle alarm between two reads stays set
+    single_alarm(ALARM_PULSE_LEVEL, ALARM_QUIET_LEVEL);
+    check_alarm(1);
+    check_alarm(1);
+
+    // Writes of 0 to bit 2 leave it, a write of 1 clears it
+    apb_write(ADDR_STATUS, 32'h0);
+    check_alarm(1);
+    apb_write(ADDR_STATUS, ~STATUS_ALARM);
+    check_alarm(1);
+    apb_write(ADDR_STATUS, STATUS_ALARM);
+    check_alarm(0);
+    apb_write(ADDR_STATUS, STATUS_ALARM);
+    check_alarm(0);
+
+    // A clear while the alarm register stays high
+    droop_step(ALARM_PULSE_LEVEL);
+    check_read(ADDR_STATUS, STATUS_THROTTLE | STATUS_ALARM, STATUS_THROTTLE | STATUS_ALARM);
+    apb_write(ADDR_STATUS, STATUS_ALARM);
+    check_alarm(1);
+    droop_step(ALARM_QUIET_LEVEL);
+    repeat (STATUS_HOLD + ALARM_SETTLE_EDGES) @(posedge clk);
+    check_read(ADDR_STATUS, STATUS_ALARM, STATUS_THROTTLE | STATUS_ALARM);
+    apb_write(ADDR_STATUS, STATUS_ALARM);
+    check_alarm(0);
+
+    // Clears timed against a one-cycle alarm
+    timed_alarm_clear(-2, 1'b0);
+    timed_alarm_clear(-1, 1'b0);
+    timed_alarm_clear(0, 1'b1);
+    timed_alarm_clear(1, 1'b1);
+    timed_alarm_clear(0, 1'b1);
+    $display("%0d ALARM clears met the alarm register in their own core cycle", alarm_hits);
+    if (alarm_hits != ALARM_TIMED_HITS) begin
+      bench_fail($sformatf("%0d ALARM clears met the alarm register in their own cycle, the test places %0d",
+                           alarm_hits, ALARM_TIMED_HITS));
+    end
+    apb_write(ADDR_STATUS, STATUS_ALARM);
+    check_alarm(0);
+
+    // OVERFLOW and ALARM clear apart
+    play_case("overflow", 100, 100);
+    single_alarm(ALARM_PULSE_LEVEL, ALARM_QUIET_LEVEL);
+    check_read(ADDR_STATUS, STATUS_OVERFLOW | STATUS_ALARM, ~STATUS_THROTTLE);
+    apb_write(ADDR_STATUS, STATUS_OVERFLOW);
+    check_read(ADDR_STATUS, STATUS_ALARM, ~STATUS_THROTTLE);
+    play_case("overflow", 100, 100);
+    check_read(ADDR_STATUS, STATUS_OVERFLOW | STATUS_ALARM, ~STATUS_THROTTLE);
+    apb_write(ADDR_STATUS, STATUS_ALARM);
+    check_read(ADDR_STATUS, STATUS_OVERFLOW, ~STATUS_THROTTLE);
+    single_alarm(ALARM_PULSE_LEVEL, ALARM_QUIET_LEVEL);
+    apb_write(ADDR_STATUS, STATUS_OVERFLOW | STATUS_ALARM);
+    check_read(ADDR_STATUS, 32'h0, ~STATUS_THROTTLE);
+
+    // An alarm that returns within the hold sets ALARM again and starts no
+    // new throttle
+    apb_write(ADDR_THROTTLE_HOLD, STATUS_LONG_HOLD);
+    apb_read(ADDR_THROTTLE_COUNT, count_start);
+    falls_before = ack_falls;
+    single_alarm(ALARM_PULSE_LEVEL, ALARM_QUIET_LEVEL);
+    check_read(ADDR_STATUS, STATUS_THROTTLE | STATUS_ALARM, STATUS_THROTTLE | STATUS_ALARM);
+    apb_write(ADDR_STATUS, STATUS_ALARM);
+    check_read(ADDR_STATUS, STATUS_THROTTLE, STATUS_THROTTLE | STATUS_ALARM);
+    single_alarm(ALARM_PULSE_LEVEL, ALARM_QUIET_LEVEL);
+    check_read(ADDR_STATUS, STATUS_THROTTLE | STATUS_ALARM, STATUS_THROTTLE | STATUS_ALARM);
+    check_read(ADDR_THROTTLE_COUNT, (count_start + 1) & COUNT_MASK);
+    if (ack_falls != falls_before) begin
+      bench_fail("pm_throttle_ack fell between two alarms within THROTTLE_HOLD");
+    end
+    repeat (STATUS_LONG_HOLD + ALARM_SETTLE_EDGES) @(posedge clk);
+    check_read(ADDR_STATUS, STATUS_ALARM, STATUS_THROTTLE | STATUS_ALARM);
+    if (ack_falls != falls_before + 1) begin
+      bench_fail($sformatf("pm_throttle_ack fell %0d times over one throttle", ack_falls - falls_before));
+    end
+    single_alarm(ALARM_PULSE_LEVEL, ALARM_QUIET_LEVEL);
+    check_read(ADDR_THROTTLE_COUNT, (count_start + 2) & COUNT_MASK);
+    apb_write(ADDR_THROTTLE_HOLD, STATUS_HOLD);
+    repeat (STATUS_LONG_HOLD + ALARM_SETTLE_EDGES) @(posedge clk);
+    apb_write(ADDR_STATUS, STATUS_ALARM);
+    check_alarm(0);
+
+    // Random levels with rare high spikes, and random STATUS transfers
+    random_levels_on = 1'b1;
+    fork
+      random_droop_levels();
+    join_none
+    step_random = 32'h6A09_E667 ^ seed;
+    reads_set   = 0;
+    reads_clear = 0;
+    for (int unsigned step = 0; step < ALARM_RANDOM_STEPS; step++) begin
+      step_random = xorshift(step_random);
+      case (step_random[2:0])
+        3'd0:       apb_write(ADDR_STATUS, xorshift(step_random));
+        3'd1, 3'd2: apb_write(ADDR_STATUS, STATUS_ALARM);
+        default: begin
+          apb_read(ADDR_STATUS, status);
+          if (status[2]) begin
+            reads_set = reads_set + 1;
+          end else begin
+            reads_clear = reads_clear + 1;
+          end
+        end
+      endcase
+      repeat (step_random[12:9]) @(posedge clk);
+    end
+    random_levels_on = 1'b0;
+    repeat (2) @(negedge clk);
+    droop_step(ALARM_QUIET_LEVEL);
+    $display("random STATUS reads: %0d with ALARM set, %0d with it clear", reads_set, reads_clear);
+    if (reads_set == 0 || reads_clear == 0) begin
+      bench_fail("the random STATUS reads did not see ALARM both set and clear");
+    end
+    repeat (STATUS_HOLD + ALARM_SETTLE_EDGES) @(posedge clk);
+    apb_write(ADDR_STATUS, STATUS_ALARM);
+    check_alarm(0);
+
+    // An APB reset alone leaves ALARM as it was
+    single_alarm(ALARM_PULSE_LEVEL, ALARM_QUIET_LEVEL);
+    check_alarm(1);
+    apb_reset();
+    check_alarm(1);
+    apb_write(ADDR_STATUS, STATUS_ALARM);
+    check_alarm(0);
+    apb_reset();
+    check_alarm(0);
+
+    // A clear cut by an APB reset is applied once or not at all
+    single_alarm(ALARM_PULSE_LEVEL, ALARM_QUIET_LEVEL);
+    interrupted_write(ADDR_STATUS, STATUS_ALARM, 0);
+    apb_read(ADDR_STATUS, status);
+    $display("STATUS after the interrupted ALARM clear: %h", status);
+    apb_write(ADDR_STATUS, STATUS_ALARM);
+    check_alarm(0);
+
+    // A core reset clears ALARM, with STATUS the first access after it
+    single_alarm(ALARM_PULSE_LEVEL, ALARM_QUIET_LEVEL);
+    check_alarm(1);
+    core_reset_begin();
+    repeat (8) @(posedge pclk);
+    check_error_read(ADDR_STATUS);
+    check_error_write(ADDR_STATUS, STATUS_ALARM);
+    core_reset_end();
+    apb_transfer(1'b0, ADDR_STATUS, '0, status, error, aborted);
+    if (aborted || status !== '0) begin
+      bench_fail($sformatf("STATUS read at the core reset release: pslverr %b data %h, aborted %b", error, status, aborted));
+    end
+    $display("STATUS read in the first pclk cycle after the core reset: pslverr %b data %h", error, status);
+    check_alarm(0);
+    check_read(ADDR_STATUS, 32'h0);
+  endtask
+
+  // One throttle from a one-cycle alarm, with THROTTLE_HOLD at 0
+  task automatic wrap_pulse();
+    set_droop(ALARM_PULSE_LEVEL);
+    set_droop(ALARM_QUIET_LEVEL);
+    repeat (WRAP_SPACING_CYCLES - 2) @(negedge clk);
+  endtask
+
+  // THROTTLE_COUNT through 0xFFFF to 0
+  task automatic run_throttle_wrap();
+    logic [31:0] count;
+    logic [15:0] expected;
+    int unsigned rises_before;
+    int unsigned pulses;
+
+    set_droop(ALARM_QUIET_LEVEL);
+    apb_write(ADDR_CONFIG, ALARM_CONFIG_ON);
+    apb_write(ADDR_THROTTLE_HOLD, 32'h0);
+    check_read(ADDR_THROTTLE_HOLD, 32'h0);
+    apb_read(ADDR_THROTTLE_COUNT, count);
+    if (count[31:16] !== '0) begin
+      bench_fail($sformatf("THROTTLE_COUNT reads %h, bits 31:16 set", count));
+    end
+    expected     = count[15:0];
+    rises_before = ack_rises;
+    pulses       = 0;
+    while (expected != 16'hFFFF) begin
+      wrap_pulse();
+      expected = expected + 1;
+      pulses   = pulses + 1;
+      if (pulses % WRAP_READ_EVERY == 0) begin
+        check_read(ADDR_THROTTLE_COUNT, 32'(expected));
+      end
+    end
+    check_read(ADDR_THROTTLE_COUNT, 32'h0000_FFFF);
+    wrap_pulse();
+    check_read(ADDR_THROTTLE_COUNT, 32'h0);
+    wrap_pulse();
+    check_read(ADDR_THROTTLE_COUNT, 32'h1);
+    pulses = pulses + 2;
+    repeat (ALARM_SETTLE_EDGES) @(posedge clk);
+    $display("%0d one-cycle alarms, %0d rises of pm_throttle_ack", pulses, ack_rises - rises_before);
+    if (ack_rises - rises_before != pulses) begin
+      bench_fail("the alarms did not each start one throttle");
+    end
+    apb_write(ADDR_STATUS, STATUS_ALARM);
+    apb_write(ADDR_THROTTLE_HOLD, HOLD_RESET);
+  endtask
+
   // Design-review cases, one after another
   // Throttle pulses at shifting phases against the lanes' 16-cycle records,
   // so some land on a pop, an end marker or a drain release. A lost or
@@ -2034,8 +2660,23 @@ module rovuma_rast_tb;
     peak_timed_cycle    = -1;
     peak_timed_data     = '0;
     same_cycle_hits     = 0;
-    peak_reset_cycles   = 0;
-    peak_run_cycles     = 0;
+    core_reset_cycles   = 0;
+    core_run_cycles     = 0;
+    alarm_values        = 2'b11;
+    alarm_pending       = '0;
+    alarm_written       = '0;
+    alarm_read_values   = '0;
+    alarm_write_open    = 1'b0;
+    alarm_read_open     = 1'b0;
+    alarm_write_clear   = 1'b0;
+    alarm_timed         = 1'b0;
+    alarm_timed_cycle   = -1;
+    alarm_timed_clear   = 1'b0;
+    alarm_hits          = 0;
+    alarm_watch_on      = 1'b0;
+    alarm_first_cycle   = -1;
+    alarm_last_cycle    = -1;
+    timed_cycle         = -1;
     peak_widest         = 0;
     anchor_phase_ps     = 0;
     anchor_write_offset = 0;
@@ -2076,18 +2717,21 @@ module rovuma_rast_tb;
 
     foreach (tests[i]) begin
       case (tests[i])
-        "workload":     run_workload();
-        "alarm":        run_alarm();
-        "backpressure": run_backpressure();
-        "stall":        run_stall();
-        "overflow":     run_overflow();
-        "reset_core":   run_reset_core();
-        "reset_apb":    run_reset_apb();
-        "registers":    run_registers();
-        "review":       run_review();
-        "throttle":     run_throttle();
-        "droop_peak":   run_droop_peak();
-        default:        bench_fail($sformatf("unknown test %s", tests[i]));
+        "workload":      run_workload();
+        "alarm":         run_alarm();
+        "backpressure":  run_backpressure();
+        "stall":         run_stall();
+        "overflow":      run_overflow();
+        "reset_core":    run_reset_core();
+        "reset_apb":     run_reset_apb();
+        "registers":     run_registers();
+        "revision":      run_revision();
+        "review":        run_review();
+        "throttle":      run_throttle();
+        "throttle_wrap": run_throttle_wrap();
+        "droop_peak":    run_droop_peak();
+        "alarm_status":  run_alarm_status();
+        default:         bench_fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
 
