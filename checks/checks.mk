@@ -2,7 +2,9 @@
 # checks.mk : project checks, and the bad input each must fail on
 # =============================================================================
 
-# Included by the Makefile, which sets RESULTS and OPENROAD.
+# Included by the Makefile, which sets RESULTS and OPENROAD. After a
+# metal-only ECO it also sets USED_SPARES, the list of the spares in use.
+# While that is empty, every spare counts as unused.
 CHECKS       := $(CURDIR)/build/checks
 BAD          := $(CHECKS)/bad
 PYTHON_EXE   ?= python3
@@ -28,7 +30,7 @@ checks-final: check-floorplan check-keepout check-m7-share check-quiet-rail chec
 checks-final: check-spares
 
 check-floorplan:
-	FLOORPLAN_ODB=$(FLOORPLANNED) PLACED_ODB=$(PLACED) SCAN_CHAINS=$(CHAINS) \
+	FLOORPLAN_ODB=$(FLOORPLANNED) PLACED_ODB=$(PLACED) SCAN_CHAINS=$(CHAINS) USED_SPARES=$(USED_SPARES) \
 	  $(RUN_CHECK) checks/floorplan_check.tcl
 
 check-keepout:
@@ -44,18 +46,18 @@ check-slvt-share:
 	ODB=$(FINAL) $(RUN_CHECK) checks/slvt_share_check.tcl
 
 check-scan-shift:
-	ODB=$(FINAL) SCAN_CHAINS=$(CHAINS) WORK=$(CHECKS)/scan_shift \
+	ODB=$(FINAL) SCAN_CHAINS=$(CHAINS) USED_SPARES=$(USED_SPARES) WORK=$(CHECKS)/scan_shift \
 	  $(RUN_CHECK) checks/scan_shift_sim.tcl
 
 check-scan-shift-placed:
-	ODB=$(PLACED) SCAN_CHAINS=$(CHAINS) WORK=$(CHECKS)/scan_shift_placed \
+	ODB=$(PLACED) SCAN_CHAINS=$(CHAINS) USED_SPARES=$(USED_SPARES) WORK=$(CHECKS)/scan_shift_placed \
 	  $(RUN_CHECK) checks/scan_shift_sim.tcl
 
 check-four-state:
 	$(PYTHON_EXE) checks/four_state_sim.py --work $(CHECKS)/four_state
 
 check-spares:
-	ODB=$(FINAL) SCAN_CHAINS=$(CHAINS) $(RUN_CHECK) checks/spare_check.tcl
+	ODB=$(FINAL) SCAN_CHAINS=$(CHAINS) USED_SPARES=$(USED_SPARES) $(RUN_CHECK) checks/spare_check.tcl
 
 # -----------------------------------------------------------------------------
 # Bad inputs
@@ -82,7 +84,7 @@ bad-floorplan: | $(BAD)
 	  '}' \
 	  'write_db $(BAD)/floorplan.odb' >$(BAD)/floorplan.tcl
 	$(RUN_CHECK) $(BAD)/floorplan.tcl
-	! FLOORPLAN_ODB=$(FLOORPLANNED) PLACED_ODB=$(BAD)/floorplan.odb SCAN_CHAINS=$(CHAINS) \
+	! FLOORPLAN_ODB=$(FLOORPLANNED) PLACED_ODB=$(BAD)/floorplan.odb SCAN_CHAINS=$(CHAINS) USED_SPARES=$(USED_SPARES) \
 	  $(RUN_CHECK) checks/floorplan_check.tcl
 
 # One logic cell moved to 1 um west of the sensor
@@ -145,14 +147,14 @@ bad-scan-chains: | $(BAD)
 	awk '$$1 == "chain" && $$2 == 0 { $$4 -= 2; print; getline first; getline second; next } \
 	  $$1 == "chain" && $$2 == 1 { $$4 += 2; print; print first; print second; next } { print }' \
 	  $(CHAINS) >$(BAD)/scan_chains.txt
-	! FLOORPLAN_ODB=$(FLOORPLANNED) PLACED_ODB=$(PLACED) SCAN_CHAINS=$(BAD)/scan_chains.txt \
+	! FLOORPLAN_ODB=$(FLOORPLANNED) PLACED_ODB=$(PLACED) SCAN_CHAINS=$(BAD)/scan_chains.txt USED_SPARES=$(USED_SPARES) \
 	  $(RUN_CHECK) checks/floorplan_check.tcl >$(BAD)/scan_chains.log
 	grep '^FAIL  scan_chain_length 1 ' $(BAD)/scan_chains.log
 
 # Chain 3 listed one flop short
 bad-scan-shift: | $(BAD)
 	awk '$$1 == "chain" && $$2 == 3 { $$4 = $$4 - 1 } { print }' $(CHAINS) >$(BAD)/scan_chains.txt
-	! ODB=$(PLACED) SCAN_CHAINS=$(BAD)/scan_chains.txt WORK=$(BAD)/scan_shift \
+	! ODB=$(PLACED) SCAN_CHAINS=$(BAD)/scan_chains.txt USED_SPARES=$(USED_SPARES) WORK=$(BAD)/scan_shift \
 	  $(RUN_CHECK) checks/scan_shift_sim.tcl
 
 # A sensor model whose code and alarm never resolve
@@ -160,9 +162,13 @@ bad-four-state:
 	! $(PYTHON_EXE) checks/four_state_sim.py --work $(BAD)/four_state \
 	  --model tests/cases/four_state_unknown_sensor.v
 
-# Two copies: cluster 39, in the open east half, removed with its tie net,
-# and one input of spare_5_nand20 left open. The dont_touch flags of a cell
-# and of its net are cleared for the change and set again.
+# Four copies, one fault each. Cluster 39, in the open east half, is
+# removed with its tie net. One input of an unused NAND2 is left open. A
+# used spare is put back on its tie net, or with no list a spare that is
+# still tied is listed. A gate's input is moved to the output of an unused
+# buffer. The reach is a rule of the layout that adds the spares, so the
+# first copy is checked without the list. The dont_touch flags of a cell
+# and of its net are cleared for a change and set again.
 bad-spares: | $(BAD)
 	printf '%s\n' 'read_db $(FINAL)' 'set block [ord::get_db_block]' \
 	  'set net [$$block findNet spare_39_low]' \
@@ -176,13 +182,16 @@ bad-spares: | $(BAD)
 	  'odb::dbNet_destroy $$net' \
 	  'write_db $(BAD)/spare_cluster.odb' >$(BAD)/spare_cluster.tcl
 	$(RUN_CHECK) $(BAD)/spare_cluster.tcl
-	! ODB=$(BAD)/spare_cluster.odb SCAN_CHAINS=$(CHAINS) \
+	! ODB=$(BAD)/spare_cluster.odb SCAN_CHAINS=$(CHAINS) USED_SPARES= \
 	  $(RUN_CHECK) checks/spare_check.tcl >$(BAD)/spare_cluster.log
 	grep '^FAIL  spare_clusters ' $(BAD)/spare_cluster.log
 	grep '^FAIL  spare_reach ' $(BAD)/spare_cluster.log
 	printf '%s\n' 'read_db $(FINAL)' 'set block [ord::get_db_block]' \
-	  'set inst [$$block findInst spare_5_nand20]' \
-	  'set net [$$block findNet spare_5_low]' \
+	  'source checks/used_spares.tcl' \
+	  'set used [used_spares_read]' \
+	  'for { set index 5 } { [dict exists $$used spare_$${index}_nand20] } { incr index } {}' \
+	  'set inst [$$block findInst spare_$${index}_nand20]' \
+	  'set net [$$block findNet spare_$${index}_low]' \
 	  '$$inst setDoNotTouch 0' \
 	  '$$net setDoNotTouch 0' \
 	  'foreach iterm [$$inst getITerms] {' \
@@ -191,10 +200,57 @@ bad-spares: | $(BAD)
 	  '$$inst setDoNotTouch 1' \
 	  '$$net setDoNotTouch 1' \
 	  'write_db $(BAD)/spare_input.odb' >$(BAD)/spare_input.tcl
-	$(RUN_CHECK) $(BAD)/spare_input.tcl
-	! ODB=$(BAD)/spare_input.odb SCAN_CHAINS=$(CHAINS) \
+	USED_SPARES=$(USED_SPARES) $(RUN_CHECK) $(BAD)/spare_input.tcl
+	! ODB=$(BAD)/spare_input.odb SCAN_CHAINS=$(CHAINS) USED_SPARES=$(USED_SPARES) \
 	  $(RUN_CHECK) checks/spare_check.tcl >$(BAD)/spare_input.log
 	grep '^FAIL  spare_inputs_tied ' $(BAD)/spare_input.log
+	printf '%s\n' 'read_db $(FINAL)' 'set block [ord::get_db_block]' \
+	  'source checks/used_spares.tcl' \
+	  'set used [used_spares_read]' \
+	  'set list [open $(BAD)/spare_retied.txt w]' \
+	  'if { [dict size $$used] == 0 } {' \
+	  '  puts $$list "spare_5_nand21 NAND2x1_ASAP7_75t_R 5 tied"' \
+	  '}' \
+	  'foreach name [lsort [dict keys $$used]] {' \
+	  '  puts $$list "$$name [join [dict get $$used $$name]]"' \
+	  '  regexp {^spare_(\d+)_} $$name -> index' \
+	  '  set net [$$block findNet spare_$${index}_low]' \
+	  '  if { ![info exists retied] && $$net != "NULL" } {' \
+	  '    set retied [$$block findInst $$name]' \
+	  '    $$retied setDoNotTouch 0' \
+	  '    $$net setDoNotTouch 0' \
+	  '    foreach iterm [$$retied getITerms] {' \
+	  '      if { [$$iterm isInputSignal] } { $$iterm disconnect; $$iterm connect $$net }' \
+	  '    }' \
+	  '    $$net setDoNotTouch 1' \
+	  '  }' \
+	  '}' \
+	  'close $$list' \
+	  'write_db $(BAD)/spare_retied.odb' >$(BAD)/spare_retied.tcl
+	USED_SPARES=$(USED_SPARES) $(RUN_CHECK) $(BAD)/spare_retied.tcl
+	! ODB=$(BAD)/spare_retied.odb SCAN_CHAINS=$(CHAINS) USED_SPARES=$(BAD)/spare_retied.txt \
+	  $(RUN_CHECK) checks/spare_check.tcl >$(BAD)/spare_retied.log
+	grep '^FAIL  spare_used_logic ' $(BAD)/spare_retied.log
+	printf '%s\n' 'read_db $(FINAL)' 'set block [ord::get_db_block]' \
+	  'source checks/used_spares.tcl' \
+	  'set used [used_spares_read]' \
+	  'for { set index 9 } { [dict exists $$used spare_$${index}_buf0] } { incr index } {}' \
+	  'set spare [$$block findInst spare_$${index}_buf0]' \
+	  'foreach inst [$$block getInsts] {' \
+	  '  if { ![string match spare_* [$$inst getName]] && ![$$inst isDoNotTouch] && [regexp {^NAND2x} [[$$inst getMaster] getName]] } { break }' \
+	  '}' \
+	  'set pin [$$inst findITerm A]' \
+	  'set net [odb::dbNet_create $$block spare_$${index}_load]' \
+	  '$$pin disconnect' \
+	  '$$pin connect $$net' \
+	  '$$spare setDoNotTouch 0' \
+	  '[$$spare findITerm Y] connect $$net' \
+	  '$$spare setDoNotTouch 1' \
+	  'write_db $(BAD)/spare_load.odb' >$(BAD)/spare_load.tcl
+	USED_SPARES=$(USED_SPARES) $(RUN_CHECK) $(BAD)/spare_load.tcl
+	! ODB=$(BAD)/spare_load.odb SCAN_CHAINS=$(CHAINS) USED_SPARES=$(USED_SPARES) \
+	  $(RUN_CHECK) checks/spare_check.tcl >$(BAD)/spare_load.log
+	grep '^FAIL  spare_outputs_open ' $(BAD)/spare_load.log
 
 # The outline's core 5 % smaller each way, on a copy of the synthesized
 # netlist so that the flow's core_size.txt stands. The ECO variants have

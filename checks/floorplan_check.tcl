@@ -36,6 +36,11 @@ foreach name {FLOORPLAN_ODB PLACED_ODB SCAN_CHAINS} {
     exit 1
   }
 }
+source [file join [file dirname [info script]] used_spares.tcl]
+if { [catch { used_spares_read } used_spares] } {
+  result 0 inputs $used_spares
+  exit 1
+}
 
 # -----------------------------------------------------------------------------
 # Starting utilization, at the floorplan
@@ -438,12 +443,13 @@ proc loads { net } {
   return $found
 }
 
-# Spare flops are tied off, apart from the chains and the clock tree
+# Unused spare flops are tied off, apart from the chains and the clock
+# tree. A used one is a scan flop like any other.
 set domain [dict create]
 set source [dict create]
 set unscanned {}
 foreach inst [$block getInsts] {
-  if { [string match spare_* [$inst getName]] } {
+  if { [string match spare_* [$inst getName]] && ![dict exists $used_spares [$inst getName]] } {
     continue
   }
   set master [master_of $inst]
@@ -581,7 +587,7 @@ for { set index 0 } { $index < 9 } { incr index } {
     }
   }
 
-  set clocks [lsort -unique [lmap name $chain { dict get $domain $name }]]
+  set clocks [lsort -unique [lmap name $chain { expr { [dict exists $domain $name] ? [dict get $domain $name] : "none" } }]]
   set length [llength $chain]
   incr on_chains $length
   set ends_on_first [expr { $length > 0 && [dict exists $first_stage [lindex $chain end]] }]

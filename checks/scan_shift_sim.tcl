@@ -8,6 +8,11 @@ foreach name {ODB SCAN_CHAINS} {
     exit 1
   }
 }
+source [file join [file dirname [info script]] used_spares.tcl]
+if { [catch { used_spares_read } used_spares] } {
+  puts "FAIL  scan_shift                  $used_spares"
+  exit 1
+}
 set work [expr { [info exists ::env(WORK)] ? $::env(WORK) : "build/checks/scan_shift" }]
 file mkdir $work
 set flow_home [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]
@@ -40,12 +45,14 @@ set block [ord::get_db_block]
 # Only the cones of the flops' SI, CLK and SE pins and of scan_out are kept.
 # With SE high a scan flop ignores D, and a clock gate ignores ENA, so the
 # logic behind them cannot change a shift and is left out to keep the run
-# to a few minutes at full size. Spare flops are on no chain and go too.
+# to a few minutes at full size. Unused spare flops are on no chain and go
+# too.
 set keep [dict create]
 set pending {}
 foreach inst [$block getInsts] {
-  if { [regexp {^SDFH} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
-    dict set keep [$inst getName] 1
+  set name [$inst getName]
+  if { [regexp {^SDFH} [[$inst getMaster] getName]] && (![string match spare_* $name] || [dict exists $used_spares $name]) } {
+    dict set keep $name 1
     foreach pin {SI CLK SE} {
       lappend pending [[$inst findITerm $pin] getNet]
     }

@@ -786,6 +786,46 @@ stops the clock tree builder. Its pins are all on the dont_touch tie net
 and its output is open, so it lies on no timing path that repair could
 change and on no clock net. No spare goes in the sensor keep-out.
 
+A metal-only release takes spares into use and lists each one with its
+master, cluster and role. A used spare is ordinary logic, so it loses its
+dont_touch flag, which only guarded an unused cell against repair and
+removal. It is then timed and kept like any other cell, and a metal-only
+release resizes nothing. The rules that hold once spares are used are
+listed below. A tie net is a net driven by a ``TIELO`` or ``TIEHI`` cell,
+or one named ``spare_K_low``.
+
+=====================  ==========================================================
+Spare                  Rule
+=====================  ==========================================================
+used gate or flop      Every input is on a logic net and none on a tie net. The
+                       output drives at least one input pin or port. The cell is
+                       not dont_touch.
+used flop              The flop is on a scan chain. Its clock pin is on a net of
+                       the ``clk`` tree that a clock buffer or clock gate of the
+                       tree drives, and that net is not dont_touch. Its ``SE``
+                       pin is on the scan enable tree of the other flops, through
+                       buffers only.
+unused                 The spare is exactly as inserted. Its inputs are on its
+                       cluster's tie net and its output is open. It is
+                       dont_touch (the flop is not), and it is on no chain and
+                       no clock net.
+every spare            Supplies are connected, and no spare is in the sensor
+                       keep-out.
+tie cell and tie net   Both stay dont_touch while the net ties an unused spare.
+=====================  ==========================================================
+
+A listed spare that is still tied is an error, as is an unlisted spare that
+is no longer tied or whose output has a load. A listed name that is not a
+gate or flop of a cluster, or whose master differs, is an error too.
+
+The 20 um reach is a rule of the layout that adds the spares, which is
+release 1.2 and every fresh layout. A metal-only release cannot add spares,
+so after one the reach is reported and not limited, in these figures: the
+spares left of each type, the complete clusters left (all 15 cells present
+and unused), the farthest point of the rows from a complete unused cluster,
+and for each type the farthest point from an unused spare of that type.
+While no spare is used, the reach rule is judged as above.
+
 The table below gives the cost of the 122 clusters of release 1.2 (run
 12). Leakage is summed over the spare cells from the kit's Liberty views.
 The spares switch no net, so they add no dynamic power.
