@@ -4,7 +4,7 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES    ?= 8
-FLOW_VARIANT ?= spare
+FLOW_VARIANT ?= metal
 OPENROAD     ?= openroad
 
 SHELL       := /bin/bash
@@ -50,163 +50,105 @@ place: floorplan
 route: place
 	$(ORFS) route
 
-# In the release variant the final database is the spare ECO's (below).
-# FLOW_VARIANT=eco gives release 1.1, and another variant, for example
-# FLOW_VARIANT=base, lays out the RTL from scratch.
-ifeq ($(FLOW_VARIANT),spare)
-final: spares
-else ifeq ($(FLOW_VARIANT),eco)
-final: eco
+# In the release variant the final database is the metal ECO's (below).
+# Another variant, for example FLOW_VARIANT=fresh, lays out the RTL from
+# scratch. Releases 1.0 to 1.2 are built in release 1.2's tree.
+ifeq ($(FLOW_VARIANT),metal)
+final: metal
 else
 final: route
 	$(ORFS) finish
 endif
 
 # -----------------------------------------------------------------------------
-# Release 1.0, the base of the ECO
+# Releases 1.0, 1.1 and 1.2, the base of the metal ECO
 # -----------------------------------------------------------------------------
 
-# Release 1.0 is rebuilt from its own commit in a work tree under build/,
-# at the thread count that it was signed off with.
-BASE_COMMIT  := 365282f1584f401141a619c54a08f4df1efffbc0
-BASE_TREE    := $(CURDIR)/build/base-1.0
-BASE_RESULTS := $(BASE_TREE)/build/flow/results/asap7/rovuma_rast/base
-BASE_CORES   := 8
+# Release 1.2's commit builds all three in a work tree under build/: release
+# 1.0 from its own commit, release 1.1 as the functional ECO on it, and
+# release 1.2 as the spare ECO on that, each at the thread count that it
+# was signed off with. The sub-make gets none of this make's variables, so
+# that a FLOW_VARIANT or NUM_CORES given here does not reach it.
+REL12_COMMIT  := 1a0fd6c0739262d3e85fbfa7b7345c257652228c
+REL12_TREE    := $(CURDIR)/build/release-1.2
+REL12_CORES   := 8
+REL12_MAKE     = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(REL12_TREE)
+BASE_RESULTS  := $(REL12_TREE)/build/base-1.0/build/flow/results/asap7/rovuma_rast/base
+REL11_RESULTS := $(REL12_TREE)/build/flow/results/asap7/rovuma_rast/eco
+REL12_RESULTS ?= $(REL12_TREE)/build/flow/results/asap7/rovuma_rast/spare
 
-.PHONY: base base-signoff
-$(BASE_TREE)/Makefile:
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.2-signoff
+.PHONY: trace-spares eco-hold-demo trace-hold-demo
+$(REL12_TREE)/Makefile:
 	git worktree prune
-	git worktree add --detach $(BASE_TREE) $(BASE_COMMIT)
+	git worktree add --detach $(REL12_TREE) $(REL12_COMMIT)
 
-# The commit's files never change, so a finished GDS stands. ORFS itself
-# would merge the GDS again on every call (its check-klayout is phony).
-base: $(BASE_RESULTS)/6_final.gds
+release-1.0: | $(REL12_TREE)/Makefile
+	$(REL12_MAKE) base NUM_CORES=$(REL12_CORES)
 
-$(BASE_RESULTS)/6_final.gds: | $(BASE_TREE)/Makefile
-	$(MAKE) --no-print-directory -C $(BASE_TREE) final NUM_CORES=$(BASE_CORES)
+release-1.1: | $(REL12_TREE)/Makefile
+	$(REL12_MAKE) eco NUM_CORES=$(REL12_CORES)
 
-base-signoff: $(BASE_TREE)/Makefile
-	$(MAKE) --no-print-directory -C $(BASE_TREE) signoff NUM_CORES=$(BASE_CORES)
+release-1.2: | $(REL12_TREE)/Makefile
+	$(REL12_MAKE) final NUM_CORES=$(REL12_CORES)
+
+# Release 1.2's own sign-off and checks, in its tree
+release-1.2-signoff: | $(REL12_TREE)/Makefile
+	$(REL12_MAKE) signoff NUM_CORES=$(REL12_CORES)
+
+# The earlier ECOs' traces, in release 1.2's tree
+trace-spares eco-hold-demo trace-hold-demo: | $(REL12_TREE)/Makefile
+	$(REL12_MAKE) $@ NUM_CORES=$(REL12_CORES)
 
 # -----------------------------------------------------------------------------
-# Release 1.1: the functional ECO on release 1.0's database
+# Release 1.3: the metal-only ECO on release 1.2's spare cells
 # -----------------------------------------------------------------------------
 
-# The new RTL is synthesized in FLOW_VARIANT eco, and flow/eco/patch.py
-# copies the changed registers' cones into release 1.0's routed database.
-# flow/eco/functional.tcl then places and routes only the patch, and ORFS
-# writes the final views. The patch is redone only when the content of
+# The new RTL is synthesized in FLOW_VARIANT metal. flow/eco/patch.py
+# proves which register cones differ from release 1.2's netlist, and
+# flow/metal/ builds the patch from spare cells of release 1.2's database,
+# routes only the nets whose pins changed and holds every other wire. ORFS
+# then writes the final views. The ECO is redone only when the content of
 # its inputs changes.
-ECO_VARIANT := eco
-ECO_RESULTS := $(WORK_HOME)/results/asap7/rovuma_rast/$(ECO_VARIANT)
-ECO_LOGS    := $(WORK_HOME)/logs/asap7/rovuma_rast/$(ECO_VARIANT)
-ECO_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+METAL_RESULTS := $(WORK_HOME)/results/asap7/rovuma_rast/metal
+METAL_LOGS    := $(WORK_HOME)/logs/asap7/rovuma_rast/metal
+METAL_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
-ECO_SCOPE   := u_apb. u_cdc. u_regs.
-ECO_INPUTS   = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/5_route.sdc \
-  $(BASE_RESULTS)/scan_chains.txt $(BASE_RESULTS)/bump_map.txt $(ECO_RESULTS)/1_2_yosys.v \
-  flow/eco/netlist.py flow/eco/patch.py flow/eco/edits.tcl flow/eco/functional.tcl \
-  flow/eco_common.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/config.mk
-
-.PHONY: eco-synth eco
-eco-synth:
-	$(ECO_ORFS) synth
-
-eco: base eco-synth
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	sha256sum $(ECO_INPUTS) | sed 's|$(CURDIR)/||' >$(ECO_RESULTS)/eco_inputs.sha256.new
-	if cmp -s $(ECO_RESULTS)/eco_inputs.sha256.new $(ECO_RESULTS)/eco_inputs.sha256 \
-	    && test -f $(ECO_RESULTS)/6_final.gds; then \
-	  echo "ECO inputs unchanged, $(ECO_RESULTS)/6_final.odb stands"; \
-	else \
-	  rm -f $(ECO_RESULTS)/eco_inputs.sha256 $(ECO_RESULTS)/6_*; \
-	  cp $(BASE_RESULTS)/5_route.sdc $(BASE_RESULTS)/bump_map.txt $(ECO_RESULTS)/ && \
-	  env ECO_BASE_ODB=$(BASE_RESULTS)/6_final.odb ECO_OLD_NETLIST=$(BASE_RESULTS)/1_2_yosys.v \
-	    ECO_NEW_NETLIST=$(ECO_RESULTS)/1_2_yosys.v ECO_BASE_CHAINS=$(BASE_RESULTS)/scan_chains.txt \
-	    ECO_CHAINS=$(ECO_RESULTS)/scan_chains.txt ECO_TOUCHED=$(ECO_RESULTS)/6_eco_touched.txt \
-	    ECO_EDITS=$(ECO_RESULTS)/6_eco_edits.tcl ECO_REPORT=$(ECO_RESULTS)/6_eco_patch.txt \
-	    ECO_WORK=$(ECO_RESULTS)/eco_work ECO_SCOPE='$(ECO_SCOPE)' \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/patch.py RUN_LOG_NAME_STEM=6_eco_patch && \
-	  env ECO_BASE_ODB=$(BASE_RESULTS)/6_final.odb ECO_TOUCHED=$(ECO_RESULTS)/6_eco_touched.txt \
-	    ECO_EDITS=$(ECO_RESULTS)/6_eco_edits.tcl \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/functional.tcl RUN_LOG_NAME_STEM=6_eco_functional && \
-	  $(ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
-	  mv $(ECO_RESULTS)/eco_inputs.sha256.new $(ECO_RESULTS)/eco_inputs.sha256; \
-	fi
-
-# -----------------------------------------------------------------------------
-# Release 1.2: spare clusters on release 1.1's database
-# -----------------------------------------------------------------------------
-
-# flow/eco/add_spares.tcl removes the fill, legalizes the clusters with
-# every released cell locked and routes their tie nets. The netlist stays
-# release 1.1's.
-SPARE_RESULTS := $(WORK_HOME)/results/asap7/rovuma_rast/spare
-SPARE_LOGS    := $(WORK_HOME)/logs/asap7/rovuma_rast/spare
-SPARE_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-  FLOW_VARIANT=spare NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
-SPARE_INPUTS   = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc \
-  flow/spares.tcl flow/eco/add_spares.tcl flow/eco_common.tcl flow/eco_route.tcl \
-  flow/eco_extract.tcl flow/config.mk
-
-.PHONY: spares
-spares: eco
-	mkdir -p $(SPARE_RESULTS) $(SPARE_LOGS)
-	sha256sum $(SPARE_INPUTS) | sed 's|$(CURDIR)/||' >$(SPARE_RESULTS)/spare_inputs.sha256.new
-	if cmp -s $(SPARE_RESULTS)/spare_inputs.sha256.new $(SPARE_RESULTS)/spare_inputs.sha256 \
-	    && test -f $(SPARE_RESULTS)/6_final.gds; then \
-	  echo "spare ECO inputs unchanged, $(SPARE_RESULTS)/6_final.odb stands"; \
-	else \
-	  rm -f $(SPARE_RESULTS)/spare_inputs.sha256 $(SPARE_RESULTS)/6_*; \
-	  cp $(ECO_RESULTS)/6_final.sdc $(SPARE_RESULTS)/5_route.sdc && \
-	  cp $(ECO_RESULTS)/scan_chains.txt $(ECO_RESULTS)/bump_map.txt $(SPARE_RESULTS)/ && \
-	  env ECO_BASE_ODB=$(ECO_RESULTS)/6_final.odb \
-	    $(SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/add_spares.tcl RUN_LOG_NAME_STEM=6_spares && \
-	  $(SPARE_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
-	  mv $(SPARE_RESULTS)/spare_inputs.sha256.new $(SPARE_RESULTS)/spare_inputs.sha256; \
-	fi
-
-# Slack changes of the spare ECO in each mode, traced to the paths and to
-# the wires that the router moved (flow/eco/trace_slack.tcl)
-TRACE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_VARIANT=metal NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+TRACE_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=2 DONT_USE_CELLS='$(DONT_USE)'
+METAL_INPUTS   = $(REL12_RESULTS)/6_final.odb $(REL12_RESULTS)/6_final.sdc $(REL12_RESULTS)/scan_chains.txt \
+  $(REL11_RESULTS)/1_2_yosys.v $(METAL_RESULTS)/1_2_yosys.v \
+  flow/eco/netlist.py flow/eco/patch.py flow/metal/metal.mk flow/metal/apply.py flow/metal/blocked_spares.txt \
+  flow/metal/route_held.tcl flow/metal/route_scratch.tcl flow/metal/splice_wires.py flow/metal/wire_diff.py \
+  flow/eco_common.tcl flow/eco_extract.tcl flow/config.mk
 
-.PHONY: trace-spares
-trace-spares:
-	for mode in func shift; do \
-	  env TRACE_BEFORE_ODB=$(ECO_RESULTS)/6_final.odb TRACE_BEFORE_SPEF=$(ECO_RESULTS)/6_final.spef \
-	    TRACE_AFTER_ODB=$(SPARE_RESULTS)/6_final.odb TRACE_AFTER_SPEF=$(SPARE_RESULTS)/6_final.spef \
-	    TRACE_SDC=$(CURDIR)/constraints/rovuma_rast_$$mode.sdc TRACE_SDC_LAST=1 \
-	    TRACE_REPORT=$(SPARE_RESULTS)/trace_slack_$$mode.txt \
-	    $(TRACE_ORFS) FLOW_VARIANT=spare run RUN_SCRIPT=$(CURDIR)/flow/eco/trace_slack.tcl \
-	    RUN_LOG_NAME_STEM=trace_slack_$$mode || exit 1; \
-	done
+.PHONY: metal-synth metal used-spares
+metal-synth:
+	$(METAL_ORFS) synth
 
-# -----------------------------------------------------------------------------
-# The fill stage's repair on release 1.0's routed database
-# -----------------------------------------------------------------------------
+metal: release-1.2 metal-synth
+	mkdir -p $(METAL_RESULTS) $(METAL_LOGS)
+	sha256sum $(METAL_INPUTS) | sed 's|$(CURDIR)/||' >$(METAL_RESULTS)/metal_inputs.sha256.new
+	if cmp -s $(METAL_RESULTS)/metal_inputs.sha256.new $(METAL_RESULTS)/metal_inputs.sha256 \
+	    && test -f $(METAL_RESULTS)/6_final.gds; then \
+	  echo "metal ECO inputs unchanged, $(METAL_RESULTS)/6_final.odb stands"; \
+	else \
+	  rm -f $(METAL_RESULTS)/metal_inputs.sha256 $(METAL_RESULTS)/6_*; \
+	  cp $(REL12_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_route.sdc && \
+	  cp $(REL12_RESULTS)/bump_map.txt $(METAL_RESULTS)/ && \
+	  $(MAKE) --no-print-directory metal-run && \
+	  $(METAL_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  mv $(METAL_RESULTS)/metal_inputs.sha256.new $(METAL_RESULTS)/metal_inputs.sha256; \
+	fi
+	cmp $(METAL_RESULTS)/used_spares.txt flow/metal/used_spares.txt
 
-# Design review finding C-4: with a hold margin of 10 ps the fill stage's
-# hook adds one hold buffer to release 1.0's routed database, and its route
-# must end with no marker. The stage runs on a copy, in FLOW_VARIANT
-# eco_hold.
-HOLD_DEMO_RESULTS := $(WORK_HOME)/results/asap7/rovuma_rast/eco_hold
+include flow/metal/metal.mk
 
-.PHONY: eco-hold-demo trace-hold-demo
-eco-hold-demo: base
-	mkdir -p $(HOLD_DEMO_RESULTS)
-	cp $(BASE_RESULTS)/5_route.odb $(BASE_RESULTS)/5_route.sdc $(HOLD_DEMO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco_hold ECO_HOLD_MARGIN=10 do-6_1_fill
-
-# The demonstration's slack changes in the flow's own session, with the
-# scan budgets of the fill stage
-trace-hold-demo:
-	env TRACE_BEFORE_ODB=$(BASE_RESULTS)/5_route.odb TRACE_BEFORE_SPEF=$(BASE_RESULTS)/6_1_eco.spef \
-	  TRACE_AFTER_ODB=$(HOLD_DEMO_RESULTS)/6_1_fill.odb TRACE_AFTER_SPEF=$(HOLD_DEMO_RESULTS)/6_1_eco.spef \
-	  TRACE_SDC=$(BASE_RESULTS)/5_route.sdc TRACE_SCAN_BUDGETS=1 TRACE_REPORT=$(HOLD_DEMO_RESULTS)/trace_slack.txt \
-	  $(TRACE_ORFS) FLOW_VARIANT=eco_hold run RUN_SCRIPT=$(CURDIR)/flow/eco/trace_slack.tcl RUN_LOG_NAME_STEM=trace_slack
+# The ECO writes the list of the spares that it uses, and the committed
+# copy must equal it: `make used-spares` renews the copy.
+used-spares:
+	cp $(METAL_RESULTS)/used_spares.txt flow/metal/used_spares.txt
 
 # -----------------------------------------------------------------------------
 # CI: synthesis to global placement
@@ -282,7 +224,10 @@ signoff: final macro-views
 
 # The ECOs keep release 1.0's floorplan, and their chains are traced on
 # the final database.
-RELEASE_CHECKS = $(if $(filter eco spare,$(FLOW_VARIANT)),FLOORPLANNED=$(BASE_RESULTS)/2_floorplan.odb PLACED=$(RESULTS)/6_final.odb)
+RELEASE_CHECKS = $(if $(filter metal,$(FLOW_VARIANT)),FLOORPLANNED=$(BASE_RESULTS)/2_floorplan.odb PLACED=$(RESULTS)/6_final.odb)
+
+# The checks read the list of the spares that the metal ECO uses.
+USED_SPARES = $(if $(filter metal,$(FLOW_VARIANT)),$(CURDIR)/flow/metal/used_spares.txt)
 
 # Sign-off's views of the kit SRAMs: the kit's Liberty without its
 # placeholder power, so that each macro counts with the specification's
@@ -311,7 +256,7 @@ report-place:
 
 # Pictures in runs/: the floorplan for the README from the final database,
 # and the routed signal layers from the final GDS
-PICTURE_RUN ?= run 12
+PICTURE_RUN ?= run 13
 
 .PHONY: floorplan-png layout-png
 floorplan-png:

@@ -6,24 +6,29 @@ include = ["signoff/rovuma_rast.limits.toml", "signoff/rovuma_rast.power.toml"]
 design  = "design.json"
 patience = 4
 
-# Release 1.2 is release 1.1's database with spare clusters added by a
-# placement ECO (`make spares`). The spares carry no function, so the
-# netlist stays release 1.1's synthesis.
+# Release 1.3 is release 1.2's database with a register change made in the
+# metal layers alone on its spare cells (`make metal`), so the netlist is the
+# new RTL's synthesis. Release 1.2 is built in its own tree under build/.
+[vars]
+release12 = "build/release-1.2/build/flow/results/asap7/rovuma_rast/spare"
+
 [files]
-synth = "build/flow/results/asap7/rovuma_rast/eco/1_2_yosys.v"
-odb   = "build/flow/results/asap7/rovuma_rast/spare/6_final.odb"
-gds   = "build/flow/results/asap7/rovuma_rast/spare/6_final.gds"
+synth = "build/flow/results/asap7/rovuma_rast/metal/1_2_yosys.v"
+odb   = "build/flow/results/asap7/rovuma_rast/metal/6_final.odb"
+gds   = "build/flow/results/asap7/rovuma_rast/metal/6_final.gds"
 
 # =============================================================================
 # ECO
 # =============================================================================
 
-# The spare ECO starts from release 1.1's routed database as `make eco`
-# rebuilds it, and may only add the clusters and route their tie nets.
+# The metal ECO starts from release 1.2's routed database as `make
+# release-1.2` rebuilds it. Every cell keeps its master and place, fill and
+# taps included, and only the masks listed under layers change.
 [frozen]
-start  = "build/flow/results/asap7/rovuma_rast/eco/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 adds spare-cell clusters to release 1.1's placed and routed database as a placement ECO: the clusters are legalized into free sites with every released cell locked, and only their tie nets are new. The clock_tree item counts every added flop, so the 122 spare flops are listed under except: each has its clock, data and scan pins on its cluster's tie net and is on no clock net, which the project's spare check confirms"
+start  = "$release12/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
+reason = "release 1.3 is a metal-only ECO on release 1.2's routed database: spare cells of release 1.2 are rewired into the REVISION decode and the STATUS.ALARM bit, and only the nets whose pins changed are routed again. One spare flop becomes the ALARM register: its clock pin joins a leaf net of the clk tree, which the clock_tree item counts as a change of the tree, so it is listed under except"
 except = ["spare_*_flop0"]
 
 # =============================================================================
@@ -154,6 +159,25 @@ name  = "droop_peak_write_wins"
 patch = "tb/faults/droop_peak_write_wins.patch"
 fails = "bench:run/test=droop_peak"
 
+# The bench must catch a wrong REVISION value (Interface, Section 4).
+[[fault]]
+name  = "revision_minor_wrong"
+patch = "tb/faults/revision_minor_wrong.patch"
+fails = "bench:run/test=registers,revision"
+
+# The bench must catch a STATUS.ALARM clear that wins over a new alarm in
+# the same cycle (Interface, Section 4).
+[[fault]]
+name  = "alarm_clear_wins"
+patch = "tb/faults/alarm_clear_wins.patch"
+fails = "bench:run/test=alarm,alarm_status"
+
+# The bench must catch STATUS.ALARM set one clk edge late (Interface, Section 4).
+[[fault]]
+name  = "alarm_set_late"
+patch = "tb/faults/alarm_set_late.patch"
+fails = "bench:run/test=alarm,alarm_status"
+
 # =============================================================================
 # Gate bench
 # =============================================================================
@@ -167,6 +191,13 @@ top      = "rovuma_rast_tb"
 files    = ["tb/rast_sensor_pkg.sv", "tb/rast_tb_pkg.sv", "tb/rast_tb_port_checks.sv",
             "tb/rovuma_rast_tb.sv", "tb/rast_tb_gate_bind.sv"]
 plusargs = ["+test=review"]
+
+# THROTTLE_COUNT wraps from 0xFFFF to 0 (Interface, Section 4): 65,537
+# one-cycle alarms, too long for the gate-level runs of design.json's bench.
+[[extra_bench]]
+top      = "rovuma_rast_tb"
+files    = ["tb/rast_sensor_pkg.sv", "tb/rast_tb_pkg.sv", "tb/rast_tb_port_checks.sv", "tb/rovuma_rast_tb.sv"]
+plusargs = ["+test=throttle_wrap"]
 
 # =============================================================================
 # Scan, which the flow adds

@@ -5,7 +5,7 @@
 # Usage: openroad -python -exit flow/eco/patch.py
 # Environment: ECO_BASE_ODB, ECO_OLD_NETLIST, ECO_NEW_NETLIST,
 # ECO_BASE_CHAINS, ECO_CHAINS, ECO_TOUCHED, ECO_REPORT, ECO_EDITS, ECO_SCOPE,
-# ECO_WORK, FLOW_HOME
+# ECO_WORK, FLOW_HOME; ECO_COMPARE_ONLY=1 stops after the comparison
 
 import os
 import re
@@ -192,6 +192,17 @@ note(f"{len(changed)} changed endpoints on {len(changed_registers)} cells in {' 
 note(f"{outside} endpoints outside them differ in structure, and are left as they are")
 for name in changed_registers:
     note(f"  changed: {name} " + " ".join(sorted(pin for base, pin in changed if base == name)))
+
+# A metal-only ECO (flow/metal) builds its patch from spare cells and takes
+# only the changed endpoints from here, one a line after the notes.
+if os.environ.get("ECO_COMPARE_ONLY") == "1":
+    with open(os.environ["ECO_REPORT"], "w") as stream:
+        stream.write("# Changed endpoints, written by flow/eco/patch.py\n")
+        for line in report:
+            stream.write(f"# {line}\n")
+        for base, pin in changed:
+            stream.write(f"endpoint {base} {pin} {'new' if (base, pin) not in old_points else 'changed'}\n")
+    sys.exit(0)
 
 # -----------------------------------------------------------------------------
 # Database lookups
