@@ -23,13 +23,14 @@ gds   = "build/flow/results/asap7/rovuma_rast/metal/6_final.gds"
 
 # The metal ECO starts from release 1.2's routed database as `make
 # release-1.2` rebuilds it. Every cell keeps its master and place, fill and
-# taps included, and only the masks listed under layers change.
+# taps included. The masks listed under layers, which the record gives as
+# unchanged, must hold every shape; M1 to M6 and V1 to V5 change.
 [frozen]
 start  = "$release12/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8", "V9"]
 reason = "release 1.3 is a metal-only ECO on release 1.2's routed database: spare cells of release 1.2 are rewired into the REVISION decode and the STATUS.ALARM bit, and only the nets whose pins changed are routed again. One spare flop becomes the ALARM register: its clock pin joins a leaf net of the clk tree, which the clock_tree item counts as a change of the tree, so it is listed under except"
-except = ["spare_*_flop0"]
+except = ["spare_112_flop0"]
 
 # =============================================================================
 # Macros

@@ -494,9 +494,45 @@ def net_position(net):
     fail(f"net {net.getName()} has no driver")
 
 
-# The new register's spare flop, nearest the registers that its cone reads
-# and the changed data pins of its clock domain
+# Chains: a header line a chain, then one flop a line from scan_in to scan_out
+chains = []
+with open(os.environ["METAL_BASE_CHAINS"]) as stream:
+    lines = stream.read().splitlines()
+preamble = []
+for line in lines:
+    if line.startswith("chain "):
+        fields = line.split()
+        chains.append({"fields": fields, "flops": []})
+    elif line.startswith("  ") and chains:
+        chains[-1]["flops"].append(line.strip())
+    elif not chains:
+        preamble.append(line)
+    else:
+        fail(f"unparsed chain line: {line}")
+for chain in chains:
+    if int(chain["fields"][3]) != len(chain["flops"]):
+        fail(f"chain {chain['fields'][1]} lists {len(chain['flops'])} flops, header says {chain['fields'][3]}")
+clk_chains = [c for c in chains if c["fields"][2] == "clk"]
+shortest = min(len(c["flops"]) for c in clk_chains)
+
+chain_links = []
+for chain in clk_chains:
+    if len(chain["flops"]) != shortest:
+        continue
+    names = chain["flops"]
+    for index in range(len(names) - 1):
+        a = block.findInst(names[index])
+        b = block.findInst(names[index + 1])
+        if a is None or b is None:
+            fail(f"chain flop {names[index]} or {names[index + 1]} is not in the database")
+        chain_links.append((chain, index, a, b, centre(a), centre(b)))
+
+# The new register's spare flop: the one that adds the least wire to
+# reach the registers that its cone reads and the changed data pins of its
+# clock domain, plus the wire that a place on one of the shortest clk
+# chains adds (between two neighbours, A to the flop to B, less A to B).
 flops = {}
+chain_link = {}
 for base in new_registers:
     points = []
     for key in new_inputs:
@@ -507,9 +543,21 @@ for base in new_registers:
         if other in boundary_insts:
             points.append(centre(boundary_insts[other]))
     target = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
-    flops[base] = take(SPARE_FLOP, target)
-    note(f"new register {base}: spare {flops[base].getName()} at "
-         f"({centre(flops[base])[0] / dbu:.2f}, {centre(flops[base])[1] / dbu:.2f}) um")
+    best = None
+    for inst in free[SPARE_FLOP]:
+        point = centre(inst)
+        for link in chain_links:
+            chain, index, a, b, pa, pb = link
+            chain_cost = distance(pa, point) + distance(point, pb) - distance(pa, pb)
+            cost = (distance(point, target) + chain_cost, inst.getName(), chain["fields"][1], index)
+            if best is None or cost < best[0]:
+                best = (cost, inst, link, chain_cost)
+    (cost, _, _, _), inst, link, chain_cost = best
+    free[SPARE_FLOP].remove(inst)
+    flops[base] = inst
+    chain_link[base] = (link, chain_cost)
+    note(f"new register {base}: spare {inst.getName()} at ({centre(inst)[0] / dbu:.2f}, {centre(inst)[1] / dbu:.2f}) um, "
+         f"{distance(centre(inst), target) / dbu:.2f} um from its cone's registers and {chain_cost / dbu:.2f} um of chain wire")
 
 input_nets = {}
 for name, (direction, bit) in port_bits.items():
@@ -559,11 +607,56 @@ def endpoint_position(base):
     return centre(boundary_insts[base])
 
 
-def input_position(bit):
+# A patch input may be tapped from any buffered copy of its net, and is
+# taken from the copy nearest the gate, so that a high-fanout net such as
+# a reset is not loaded at its root. The old data nets are taken as they
+# are.
+direct_bits = set()
+for name, (direction, bit) in port_bits.items():
+    if direction == "input" and name.startswith("o|"):
+        direct_bits.add(bit)
+copy_cache = {}
+
+
+def copies(net):
+    """The net and every net behind buffers from it, with the same logic"""
+    if net.getName() in copy_cache:
+        return copy_cache[net.getName()]
+    found = [net]
+    index = 0
+    while index < len(found):
+        for term in found[index].getITerms():
+            inst = term.getInst()
+            if term.isInputSignal() and re.match(r"^BUF", inst.getMaster().getName()):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None \
+                            and output.getNet().getSigType() != "CLOCK" and output.getNet() not in found:
+                        found.append(output.getNet())
+        index += 1
+    copy_cache[net.getName()] = found
+    return found
+
+
+def net_points(net):
+    return [centre(term.getInst()) for term in net.getITerms()]
+
+
+def nearest_copy(bit, point):
+    net = input_nets[bit]
+    if bit in direct_bits:
+        return net
+    return min(copies(net), key=lambda candidate: (min(distance(point, p) for p in net_points(candidate)),
+                                                   candidate.getName()))
+
+
+def input_position(bit, point=None):
     net = input_nets[bit]
     if isinstance(net, tuple):
         return centre(flops[net[1]])
-    return net_position(net)
+    if point is None or bit in direct_bits:
+        return net_position(net)
+    candidate = nearest_copy(bit, point)
+    return min(net_points(candidate), key=lambda p: distance(point, p))
 
 
 # Each gate goes to the nearest free spare of its master, seen from its
@@ -582,11 +675,15 @@ def gate_target(name):
                     points.append(centre(placed[load]))
             for base in output_load.get(bit, []):
                 points.append(endpoint_position(base))
-        else:
-            if bit in input_nets:
-                points.append(input_position(bit))
-            elif bit in drivers and drivers[bit] in placed:
-                points.append(centre(placed[drivers[bit]]))
+        elif bit in drivers and drivers[bit] in placed:
+            points.append(centre(placed[drivers[bit]]))
+    # Inputs from the database count at their copy nearest the other points
+    middle = None
+    if points:
+        middle = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+    for pin, bit in pins.items():
+        if dirs[pin] != "output" and bit in input_nets:
+            points.append(input_position(bit, middle))
     if not points:
         fail(f"gate {name} has no placed neighbour")
     return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
@@ -662,6 +759,7 @@ bit_nets = {}
 for bit, net in input_nets.items():
     if not isinstance(net, tuple):
         bit_nets[bit] = net
+tapped = {}
 for base, inst in flops.items():
     release(inst)
     qn = new_net(f"{base.split('.')[-1]}_qn")
@@ -686,10 +784,18 @@ for name in sorted(gates):
         bit = pins[logical]
         if bit not in bit_nets:
             fail(f"gate {name} pin {logical} has an undriven input")
-        move(inst.findITerm(physical), bit_nets[bit])
+        net = bit_nets[bit]
+        if bit in input_nets and not isinstance(input_nets[bit], tuple):
+            net = nearest_copy(bit, centre(inst))
+            if net is not input_nets[bit]:
+                tapped[f"{inst.getName()}/{physical}"] = (input_nets[bit].getName(), net.getName())
+        move(inst.findITerm(physical), net)
     spare_inputs = sorted(t.getMTerm().getName() for t in inst.getITerms() if t.isInputSignal())
     if sorted(pin_map) != spare_inputs:
         fail(f"spare {inst.getName()} has inputs {spare_inputs}, the gate map gives {sorted(pin_map)}")
+
+note(f"{len(tapped)} gate inputs taken from a buffered copy of their net: " + ", ".join(
+    f"{pin} {root} as {copy}" for pin, (root, copy) in sorted(tapped.items())))
 
 # Data pins onto the patch's outputs
 for name, (direction, bit) in port_bits.items():
@@ -744,42 +850,8 @@ for base, inst in flops.items():
     note(f"new register {base}: clock pin on leaf net {leaf.getName()} "
          f"({sum(1 for t in leaf.getITerms() if t.isInputSignal())} sinks with it)")
 
-# Chains: a header line a chain, then one flop a line from scan_in to scan_out
-chains = []
-with open(os.environ["METAL_BASE_CHAINS"]) as stream:
-    lines = stream.read().splitlines()
-preamble = []
-for line in lines:
-    if line.startswith("chain "):
-        fields = line.split()
-        chains.append({"fields": fields, "flops": []})
-    elif line.startswith("  ") and chains:
-        chains[-1]["flops"].append(line.strip())
-    elif not chains:
-        preamble.append(line)
-    else:
-        fail(f"unparsed chain line: {line}")
-for chain in chains:
-    if int(chain["fields"][3]) != len(chain["flops"]):
-        fail(f"chain {chain['fields'][1]} lists {len(chain['flops'])} flops, header says {chain['fields'][3]}")
-clk_chains = [c for c in chains if c["fields"][2] == "clk"]
-shortest = min(len(c["flops"]) for c in clk_chains)
 for base, inst in flops.items():
-    point = centre(inst)
-    best = None
-    for chain in clk_chains:
-        if len(chain["flops"]) != shortest:
-            continue
-        names = chain["flops"]
-        for index in range(len(names) - 1):
-            a = block.findInst(names[index])
-            b = block.findInst(names[index + 1])
-            if a is None or b is None:
-                fail(f"chain flop {names[index]} or {names[index + 1]} is not in the database")
-            cost = distance(centre(a), point) + distance(point, centre(b)) - distance(centre(a), centre(b))
-            if best is None or cost < best[0]:
-                best = (cost, chain, index, a, b)
-    cost, chain, index, a, b = best
+    (chain, index, a, b, pa, pb), cost = chain_link[base]
     si_net = b.findITerm("SI").getNet()
     se_net = b.findITerm("SE").getNet()
     move(inst.findITerm("SI"), si_net)
