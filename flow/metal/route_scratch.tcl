@@ -112,6 +112,24 @@ if { $routed != [dict size $route_nets] } {
 }
 utl::info FLW 1363 "metal route: $held nets held as $held_shapes special shapes, $routed nets to route"
 
+# The detailed router does not hold new wires to the corner-to-corner rule
+# (M3.S.6, 20 nm) against special shapes: run 13's first metal route left
+# two such markers beside held wires, which sign-off's DRC found with seed
+# 2. The routed nets therefore take twice the minimum spacing on M2 to M7,
+# except those with a rule of their own (the clock tree's). The splice
+# leaves this rule out of the copied wires.
+create_ndr -name metal_eco_spacing -spacing {M2:2S M3:2S M4:2S M5:2S M6:2S M7:2S}
+set spacing_rule [$block findNonDefaultRule metal_eco_spacing]
+set ruled 0
+dict for {name flag} $route_nets {
+  set net [$block findNet $name]
+  if { [$net getNonDefaultRule] == "NULL" } {
+    $net setNonDefaultRule $spacing_rule
+    incr ruled
+  }
+}
+utl::info FLW 1381 "metal route: $ruled routed nets take twice the minimum spacing on M2 to M7"
+
 # -----------------------------------------------------------------------------
 # Route with the flow's layers, adjustments and router settings
 # -----------------------------------------------------------------------------

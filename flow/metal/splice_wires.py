@@ -11,6 +11,9 @@ import sys
 
 import odb
 
+# The spacing rule that flow/metal/route_scratch.tcl gives the routed nets
+SCRATCH_RULE = "metal_eco_spacing"
+
 Decoder = odb.dbWireDecoder
 
 
@@ -77,12 +80,17 @@ def copy_wire(net, wire):
         if op == Decoder.PATH:
             layer = target_tech.findLayer(decoder.getLayer().getName())
             wire_type = decoder.getWireType()
+            rule = None
             if decoder.peek() == Decoder.RULE:
                 decoder.next()
                 rule_name = decoder.getRule().getNonDefaultRule().getName()
-                rule = target.findNonDefaultRule(rule_name)
-                if rule is None:
-                    fail(f"{net.getName()}: no rule {rule_name}")
+                # The scratch route's spacing rule only kept the router
+                # clear of held shapes; the wire carries no rule of its own.
+                if rule_name != SCRATCH_RULE:
+                    rule = target.findNonDefaultRule(rule_name)
+                    if rule is None:
+                        fail(f"{net.getName()}: no rule {rule_name}")
+            if rule is not None:
                 encoder.newPath(layer, wire_type, rule.getLayerRule(layer))
             else:
                 encoder.newPath(layer, wire_type)
