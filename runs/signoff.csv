@@ -5,7 +5,7 @@ rovuma_rast,bench_cycles,42141
 rovuma_rast,cell_area_um2,12062.3
 rovuma_rast,core_area_um2,30907.2
 rovuma_rast,die_area_um2,31779.2
-rovuma_rast,excepted_endpoints,404
+rovuma_rast,excepted_endpoints,408
 rovuma_rast,exceptions,9
 rovuma_rast,hold_slack_ns,0.00735
 rovuma_rast,max_delays_ns,0.938
