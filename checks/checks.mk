@@ -253,9 +253,9 @@ bad-spares: | $(BAD)
 	grep '^FAIL  spare_outputs_open ' $(BAD)/spare_load.log
 
 # The outline's core 5 % smaller each way, on a copy of the synthesized
-# netlist so that the flow's core_size.txt stands. The ECO variants have
-# no synthesis of their own and take release 1.1's.
-SYNTHESIZED = $(if $(filter eco spare,$(FLOW_VARIANT)),$(WORK_HOME)/results/asap7/rovuma_rast/eco,$(RESULTS))/1_synth.odb
+# netlist so that the flow's core_size.txt stands. Every variant built in
+# this tree, the metal ECO's included, has a synthesis of its own.
+SYNTHESIZED = $(RESULTS)/1_synth.odb
 
 bad-core-size: | $(BAD)
 	mkdir -p $(BAD)/core_size

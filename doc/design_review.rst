@@ -453,3 +453,72 @@ hand-off. The findings below are covered by release 1.2 (record
        routed wires of an ECO's start and end databases.
      - trace of run 11's demonstration and of the spare ECO
      - closed (run 12)
+
+
+6. Findings of the release 1.2 review
+=====================================
+
+Release 1.2 was rebuilt from an empty build folder and read again before
+the metal ECO. The findings below are taken up by release 1.3 (record
+``runs/13_metal_eco.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - ID
+     - Case
+     - Severity
+     - Change
+     - Covered by
+     - Status
+   * - R-8
+     - The committed excerpt of run 12's own checks shows the floorplan
+       check's old utilization target (52 +/- 1%), not the 54% ceiling
+       that the check held from commit a3fc473 on, because it was taken
+       before that commit.
+     - low
+     - Run 13's own-check excerpt comes from the release build's
+       ``make checks-final``, and the record names the commit.
+     - ``runs/excerpts/13_own_checks.txt``
+     - closed (run 13)
+   * - R-9
+     - Every ECO route of the released database moved untouched
+       neighbours and clock nets (369 and 14 in run 12), so a metal fix
+       could not be limited to its own nets.
+     - medium
+     - ``flow/metal/route_held.tcl`` routes the changed nets in a scratch
+       session in which every other net is special, splices their wires
+       back and proves every other wire unchanged.
+     - ``flow/metal/wire_diff.py`` in ``make metal``,
+       ``make bad-metal-route``, ``make trace-metal``
+     - closed for the wires (run 13: 0 untouched nets routed again);
+       the new wires' corner spacing is open (R-12)
+   * - R-10
+     - The spare check was written for the database with every spare
+       unused.
+     - medium
+     - Used spares are checked as logic from the ECO's committed list,
+       and the reach is reported as figures once spares are used
+       (Specification, Section 9.6).
+     - spare check, ``make bad-spares``
+     - closed (run 13)
+   * - R-11
+     - Release 1.2 was signed off in a warm build only.
+     - low
+     - ``make signoff`` of commit 1a0fd6c from an empty build folder
+       and an empty HOME.
+     - ``runs/excerpts/13_release12_rebuild.txt``
+     - closed (run 13: databases equal run 12's)
+   * - R-12
+     - In the scratch session the detailed router does not hold new
+       wires to the corner-to-corner rules against the held nets'
+       special shapes, so release 1.3's new wires break M2.S.6 and M3.S.6
+       beside held wires.
+     - high
+     - A spacing rule of twice the minimum on the routed nets did not
+       change it. Open: a route in which the held nets are ordinary
+       wires that the router checks but cannot move.
+     - signoff ``routing``, signoff ``drc`` with seeds 2 to 5
+     - open (release 1.3 not signed off)
+

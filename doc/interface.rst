@@ -163,14 +163,14 @@ counted.
 below. Outputs change 150 ps after the clock pin, and inputs need 70 ps of
 setup and 20 ps of hold.
 
-=========  =====  =====  ===================================================
-Pin        Dir    Width  Description
-=========  =====  =====  ===================================================
-``clk``    in     1      sensor clock
-``en``     in     1      enable
-``thresh`` in     6      alarm threshold code
-``code``   out    6      droop code, registered
-``alarm``  out    1      en and code at or above thresh, registered
-``VDDA``   power  --     quiet 0.7 V rail, 2 mA
-``VSS``    ground --     ground
-=========  =====  =====  ===================================================
+==========  ======  =====  ===================================================
+Pin         Dir     Width  Description
+==========  ======  =====  ===================================================
+``clk``     in      1      sensor clock
+``en``      in      1      enable
+``thresh``  in      6      alarm threshold code
+``code``    out     6      droop code, registered
+``alarm``   out     1      en and code at or above thresh, registered
+``VDDA``    power   --     quiet 0.7 V rail, 2 mA
+``VSS``     ground  --     ground
+==========  ======  =====  ===================================================

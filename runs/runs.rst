@@ -237,8 +237,14 @@ The runs that decided something have a record of their own:
   legalization, the ECO route, release 1.2's sign-off, the trace of its
   slack changes and of run 11's fill-stage repair, and a fresh layout in
   the fixed outline with the spares.
+- ``13_metal_eco.rst``: release 1.2 rebuilt from an empty build folder,
+  the REVISION and STATUS.ALARM change, the patch on spare cells and the
+  ALARM flop, the route that holds every other wire, the spare check
+  after the ECO, the release build's sign-off (not passed: corner
+  spacing of the new wires), slack before and after, and DRC where the
+  wires changed.
 
-The pictures are generated from run 12's final database and GDS (release 1.2).
+The pictures are generated from run 13's final database and GDS (release 1.3).
 ``floorplan.png`` (``make floorplan-png``, ``flow/floorplan_png.py``)
 shows the SRAMs by unit, the sensor with its keep-out, cell density by
 unit and the pins by interface. ``layout.png`` (``make layout-png``,
