@@ -212,7 +212,7 @@ every other net                               0
 ============================================  =====
 
 The 52 nets whose pins changed are the old data nets and the register,
-port and reset nets that the patch reads, the 10 tie nets whose spares
+port and reset nets that the patch reads, the 8 tie nets whose spares
 were taken, the clock leaf, and the chain link's scan net. The masks with
 changed shapes (shapes added and removed, signal wires; no special net
 or fill changed):
@@ -434,7 +434,23 @@ is therefore not signed off (Section 11).
 10. Hand-off and CI
 ===================
 
-@@HANDOFF@@
+``make handoff`` wrote the 1.3 views in the release build's clone at
+commit 2ddd44d with no uncommitted change (the manifest says "clean"),
+with the parasitics of that build's sign-off run
+(``excerpts/13_handoff_manifest.txt``). Each corner's timing models are
+written in a session of their own. Every port's late and early models lie
+within +2 and -10 ps of flat timing at SS, TT and FF, from -0.8 to
+-6.1 ps, as in runs 11 and 12 (``excerpts/13_model_vs_flat.txt``). The
+views are of a release that is not signed off and serve for review only.
+``make handoff-bad`` then ran on these views, and each check failed on
+its spoiled copy (``excerpts/13_handoff_bad.txt``): the M7 check on an
+obstruction moved onto a reserved track, the SDC check on a budget
+changed by 10 ps, and the model check on a model 100 ps optimistic at
+``apb_paddr[11]``.
+
+CI (``.ci/run``) on a clean clone of commit 2ddd44d with an empty HOME
+passed in 18 min 26 s, while the release build's sign-off and ``make
+checks-bad`` ran on the same machine; it was not timed alone.
 
 11. Not run and open
 ====================
@@ -464,5 +480,4 @@ Open after run 13:
   while the release build's sign-off and ``make checks-bad`` ran on the
   same machine; it was not timed alone. The bench now runs the longer
   ``alarm_status``, ``revision`` and ``throttle_wrap`` tests.
-- Not run: the typical corner in the trace (sign-off times it), and
-  ``make handoff-bad`` @@HANDOFFBAD@@.
+- Not run: the typical corner in the trace (sign-off times it).

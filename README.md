@@ -17,9 +17,9 @@ Release 1.3 adds the `REVISION` register at 0x024 and a sticky
 `STATUS.ALARM` bit (Interface, Section 4), made in the metal layers alone
 on release 1.2's spare cells. Every cell of release 1.2 keeps its master
 and place, fill and taps included, and only the nets whose pins changed
-were routed again, with every other wire held. Sign-off of run 13:
-release 1.3 is **not signed off**. `make signoff` in a clean clone
-(release build, run 13) gave
+were routed again, with every other wire held. Release 1.3 is **not
+signed off**: `make signoff` in a clean clone (release build, run 13)
+gave
 
 ```
 SIGNOFF FAIL rovuma_rast: 28 passed; failed: routing, drc; not applicable: lock, antenna, rebuilt, levels
@@ -174,7 +174,7 @@ its `make checks-final`, and the timing model from its `make handoff`.
 | Quiet rail | VDDA apart from VDD and VSS, own bump | 0 shapes touching, 1 VDDA pin on M9 | quiet-rail check |
 | DRC, LVS, routing | no marker | **not met**: 27 corner-spacing markers (routing), 7 M3.S.6 markers in the default DRC windows; LVS passes | signoff drc, lvs, routing |
 | Scan | nine chains, clk chains within one flop | clk chains of 1,272 and 1,273 (the ALARM flop on chain 2), pclk chain of 97, 0 wrong bits through every chain | floorplan check, scan shift check |
-| Timing model | within +2 / -10 ps of flat at every port | @@MODEL@@ | `make handoff`, model check |
+| Timing model | within +2 / -10 ps of flat at every port | -0.8 to -6.1 ps at SS, TT and FF (48 of 48 rows pass) | `make handoff`, model check |
 
 ## What is closed and what is open
 
