@@ -448,9 +448,11 @@ obstruction moved onto a reserved track, the SDC check on a budget
 changed by 10 ps, and the model check on a model 100 ps optimistic at
 ``apb_paddr[11]``.
 
-CI (``.ci/run``) on a clean clone of commit 2ddd44d with an empty HOME
-passed in 18 min 26 s, while the release build's sign-off and ``make
-checks-bad`` ran on the same machine; it was not timed alone.
+CI (``.ci/run``) on a clean clone with an empty HOME passed in 18 min
+26 s on commit 2ddd44d, while the release build's sign-off and ``make
+checks-bad`` ran on the same machine, and in 18 min 13 s on commit
+31ca4ef with no other job running. The mutant runs take most of it, and
+the margin to the 20 minute bound is small.
 
 11. Not run and open
 ====================
@@ -476,8 +478,8 @@ Open after run 13:
 - **``signoff run --release``** was not run on release 1.3, and
   ``runs/signoff.csv`` holds run 12's figures but for
   ``excepted_endpoints``.
-- **CI time.** CI on a clean clone of 2ddd44d passed in 18 min 26 s
-  while the release build's sign-off and ``make checks-bad`` ran on the
-  same machine; it was not timed alone. The bench now runs the longer
-  ``alarm_status``, ``revision`` and ``throttle_wrap`` tests.
+- **CI time.** CI passed in 18 min 13 s on an otherwise idle machine
+  (commit 31ca4ef), close to the 20 minute bound; the bench's longer
+  ``alarm_status``, ``revision`` and ``throttle_wrap`` tests doubled the
+  mutant runs' time.
 - Not run: the typical corner in the trace (sign-off times it).

@@ -248,11 +248,11 @@ lock,design,bench,coverage,mutants`, the flow from synthesis to global
 placement with its constraint, macro and supply checks, `signoff run
 --early` on the placed database, and the floorplan and scan check. The
 flow half starts first, and the checks after placement run side by side.
-On a clean clone of commit 2ddd44d with an empty HOME it passed in 18 min
-26 s (run 13), beside the release build's sign-off and `make checks-bad`
-on the same machine; run 12's took 7 min 38 s on a quieter machine, and
-the bench now has the longer `alarm_status`, `revision` and
-`throttle_wrap` tests. The CI placement lays out the current RTL from scratch
+On a clean clone of commit 31ca4ef with an empty HOME it passed in 18 min
+13 s (run 13) with no other job on the machine, close to the 20 minute
+bound: the mutant runs take most of it, since the bench now has the
+longer `alarm_status`, `revision` and `throttle_wrap` tests (run 12's CI
+took 7 min 38 s). The CI placement lays out the current RTL from scratch
 in the released outline, with the spare clusters, and leaves out the
 timing-driven passes, so its slack is not the release's.
 
