@@ -16,7 +16,7 @@ PLACED        = $(RESULTS)/3_3_place_gp.odb
 FINAL         = $(RESULTS)/6_final.odb
 CHAINS        = $(RESULTS)/scan_chains.txt
 
-.PHONY: checks-placed checks-final checks-bad
+.PHONY: checks-placed checks-final checks-bad ci-four-state
 .PHONY: check-floorplan check-keepout check-m7-share check-quiet-rail check-slvt-share
 .PHONY: check-scan-shift check-scan-shift-placed check-four-state check-spares
 
@@ -27,7 +27,10 @@ CHAINS        = $(RESULTS)/scan_chains.txt
 checks-placed: check-floorplan check-scan-shift-placed check-four-state
 
 checks-final: check-floorplan check-keepout check-m7-share check-quiet-rail check-slvt-share check-scan-shift
-checks-final: check-spares
+checks-final: check-spares check-four-state
+
+# The four-state run needs only the RTL and takes seconds, so CI runs it too.
+ci-four-state: check-four-state
 
 check-floorplan:
 	FLOORPLAN_ODB=$(FLOORPLANNED) PLACED_ODB=$(PLACED) SCAN_CHAINS=$(CHAINS) USED_SPARES=$(USED_SPARES) \
@@ -157,10 +160,15 @@ bad-scan-shift: | $(BAD)
 	! ODB=$(PLACED) SCAN_CHAINS=$(BAD)/scan_chains.txt USED_SPARES=$(USED_SPARES) WORK=$(BAD)/scan_shift \
 	  $(RUN_CHECK) checks/scan_shift_sim.tcl
 
-# A sensor model whose code and alarm never resolve
-bad-four-state:
-	! $(PYTHON_EXE) checks/four_state_sim.py --work $(BAD)/four_state \
-	  --model tests/cases/four_state_unknown_sensor.v
+# The drain's buffer-full flags left out of reset, so px_valid comes from
+# flops that stay unknown
+bad-four-state: | $(BAD)
+	mkdir -p $(BAD)/four_state
+	sed "/^ *buffer_full *<= *2'b00;/d" rtl/rast_drain.sv >$(BAD)/four_state/rast_drain.sv
+	! cmp -s rtl/rast_drain.sv $(BAD)/four_state/rast_drain.sv
+	! $(PYTHON_EXE) checks/four_state_sim.py --work $(BAD)/four_state/run \
+	  --replace $(BAD)/four_state/rast_drain.sv >$(BAD)/four_state.log
+	grep '^FAIL  px_valid ' $(BAD)/four_state.log
 
 # Four copies, one fault each. Cluster 39, in the open east half, is
 # removed with its tie net. One input of an unused NAND2 is left open. A
