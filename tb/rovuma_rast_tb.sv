@@ -60,7 +60,7 @@ module rovuma_rast_tb;
   localparam logic [11:0] ADDR_FIRST_UNMAPPED = 12'h028;
 
   localparam logic [31:0] ID_VALUE       = 32'h5241_5354;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0200;
   localparam logic [31:0] CONFIG_RESET   = 32'h0000_2801;
   localparam logic [31:0] CONFIG_MASK    = 32'h0000_3F01;
   localparam logic [31:0] HOLD_RESET     = 32'h0000_0040;
@@ -113,6 +113,29 @@ module rovuma_rast_tb;
   localparam int unsigned WRAP_SPACING_CYCLES = 5;
   localparam int unsigned WRAP_READ_EVERY     = 8192;
   localparam logic [31:0] COUNT_MASK          = 32'h0000_FFFF;
+
+  // Core-domain error window after a core reset: the fifth clk edge after
+  // rst_n rises, then the third pclk edge
+  localparam int unsigned RESET_WINDOW_CLK_EDGES  = 5;
+  localparam int unsigned RESET_WINDOW_PCLK_EDGES = 3;
+
+  // Short core resets against a THROTTLE_HOLD write. The fall sweeps one
+  // pclk period in half clk periods, a quarter period away from clk edges,
+  // and the write's setup phase alternates between the first two pclk
+  // edges after the fall, where a request can meet the end of the reset.
+  localparam int unsigned RACE_PULSE_MIN    = 4;
+  localparam int unsigned RACE_PULSE_MAX    = 9;
+  localparam int unsigned RACE_PHASE_STEPS  = 11;
+  localparam int unsigned RACE_SETUP_EDGES  = 2;
+  localparam logic [31:0] HOLD_KNOWN        = 32'h0000_0123;
+  localparam logic [31:0] HOLD_RACED        = 32'h0000_0777;
+
+  // APB resets after a core read. Offsets of the presetn fall from the
+  // read's last edge.
+  localparam int unsigned IDLE_BUS_TRIALS   = 20;
+  localparam real         IDLE_BUS_FIRST_NS = 0.125;
+  localparam real         IDLE_BUS_STEP_NS  = 0.25;
+  localparam logic [31:0] IDLE_BUS_WDATA    = 32'h0000_BEEF;
 
   // ===========================================================================
   // Ports
@@ -262,6 +285,7 @@ module rovuma_rast_tb;
   int unsigned  apb_run_edges = 0;
   int unsigned  core_transfers;
   int unsigned  core_waited_max;
+  bit           apb_reset_at_edge = 1'b0;
 
   // Interrupted transfers and the blend-rate window
   logic [31:0]  background_rdata;
@@ -517,10 +541,13 @@ module rovuma_rast_tb;
     apb_run_edges <= presetn ? apb_run_edges + 1 : 0;
   end
 
-  // The fabric's own reset ends a transfer at once
+  // The fabric's own reset ends a transfer at once, unless a test models a
+  // master whose reset acts at its next pclk edge
   always @(negedge presetn) begin
-    apb_psel    = 1'b0;
-    apb_penable = 1'b0;
+    if (!apb_reset_at_edge) begin
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+    end
   end
 
   task automatic apb_transfer_phases(input  bit          write,
@@ -1483,6 +1510,135 @@ module rovuma_rast_tb;
   endtask
 
   // ===========================================================================
+  // Register crossing against resets
+  // ===========================================================================
+
+  // Short core resets racing a THROTTLE_HOLD write set up at one of the first
+  // pclk edges after rst_n falls. A refused write leaves the reset value.
+  task automatic core_reset_write_race();
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    bit          write_error;
+    bit          write_aborted;
+    bit          read_error;
+    bit          read_aborted;
+    realtime     pclk_edge;
+    real         fall_ns;
+    int unsigned setup_edge;
+    int unsigned trials;
+    int unsigned refused;
+    int unsigned failures;
+
+    trials   = 0;
+    refused  = 0;
+    failures = 0;
+    for (int unsigned pulse = RACE_PULSE_MIN; pulse <= RACE_PULSE_MAX; pulse++) begin
+      for (int unsigned step = 0; step < RACE_PHASE_STEPS; step++) begin
+        setup_edge = 1 + (pulse + step) % RACE_SETUP_EDGES;
+        apb_write(ADDR_THROTTLE_HOLD, HOLD_KNOWN);
+
+        @(posedge pclk);
+        pclk_edge = $realtime;
+        repeat (step / 2 + 1) @(posedge clk);
+        #((0.25 + 0.5 * (step % 2)) * period_ns);
+        rst_n   = 1'b0;
+        fall_ns = $realtime - pclk_edge;
+
+        fork
+          begin
+            repeat (setup_edge - 1) @(posedge pclk);
+            apb_transfer(1'b1, ADDR_THROTTLE_HOLD, HOLD_RACED, rdata, write_error, write_aborted);
+          end
+          begin
+            #(pulse * period_ns);
+            rst_n = 1'b1;
+            repeat (RESET_WINDOW_CLK_EDGES) @(posedge clk);
+            repeat (RESET_WINDOW_PCLK_EDGES) @(posedge pclk);
+          end
+        join
+
+        // Read-back
+        apb_transfer(1'b0, ADDR_THROTTLE_HOLD, '0, rdata, read_error, read_aborted);
+        expected = write_error ? HOLD_RESET : HOLD_RACED;
+        trials   = trials + 1;
+        refused  = refused + int'(write_error);
+        if (write_aborted || read_aborted || read_error || rdata !== expected) begin
+          failures = failures + 1;
+          $display("FAIL core reset of %0d clk cycles falling %0.3f ns after a pclk edge, THROTTLE_HOLD write set up at pclk edge %0d after the fall: write pslverr %b aborted %b, read-back %h pslverr %b aborted %b, expected %h",
+                   pulse, fall_ns, setup_edge, write_error, write_aborted, rdata, read_error, read_aborted, expected);
+        end
+      end
+    end
+
+    $display("core reset against a THROTTLE_HOLD write: %0d trials, %0d writes refused, %0d failed", trials, refused, failures);
+    if (failures != 0) begin
+      bench_fail($sformatf("%0d of %0d THROTTLE_HOLD writes around a short core reset broke the crossing", failures, trials));
+    end
+  endtask
+
+  // APB resets that fall in the setup phase of a TILE_COUNT read directly
+  // after a DROOP_PEAK read. The master drops the transfer at its next edge
+  // and leaves a THROTTLE_HOLD write pattern on the idle bus, which no
+  // transfer holds and the slave must not apply.
+  task automatic apb_reset_idle_bus();
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    real         fall_ns;
+    int unsigned failures;
+
+    failures = 0;
+    apb_write(ADDR_THROTTLE_HOLD, HOLD_KNOWN);
+    apb_reset_at_edge = 1'b1;
+    for (int unsigned trial = 0; trial < IDLE_BUS_TRIALS; trial++) begin
+      fall_ns = IDLE_BUS_FIRST_NS + trial * IDLE_BUS_STEP_NS;
+
+      // presetn falls after the read's last edge and rises four cycles later
+      fork
+        begin
+          do begin
+            @(posedge pclk);
+          end while (!(apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1));
+          #(fall_ns);
+          presetn = 1'b0;
+          #(APB_RESET_EDGES * 2.0 * PCLK_HALF_NS);
+          presetn = 1'b1;
+        end
+      join_none
+      apb_read(ADDR_DROOP_PEAK, rdata);
+
+      // Setup phase, then the idle bus from the next edge
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'b0;
+      apb_paddr   = ADDR_TILE_COUNT;
+      @(posedge pclk);
+      #(APB_DELAY_NS);
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      apb_paddr   = ADDR_THROTTLE_HOLD;
+      apb_pwrite  = 1'b1;
+      apb_pwdata  = IDLE_BUS_WDATA;
+
+      wait (presetn === 1'b1);
+      repeat (APB_RESET_EDGES) @(posedge pclk);
+      apb_transfer(1'b0, ADDR_THROTTLE_HOLD, '0, rdata, error, aborted);
+      if (error || aborted || rdata !== HOLD_KNOWN) begin
+        failures = failures + 1;
+        $display("FAIL presetn falling %0.3f ns after a DROOP_PEAK read, in the setup phase of a TILE_COUNT read: THROTTLE_HOLD reads %h pslverr %b aborted %b, expected %h",
+                 fall_ns, rdata, error, aborted, HOLD_KNOWN);
+        apb_write(ADDR_THROTTLE_HOLD, HOLD_KNOWN);
+      end
+    end
+    apb_reset_at_edge = 1'b0;
+
+    $display("APB reset after a core read: %0d trials, %0d failed", IDLE_BUS_TRIALS, failures);
+    if (failures != 0) begin
+      bench_fail($sformatf("%0d of %0d APB resets after a core read wrote THROTTLE_HOLD from the idle bus", failures, IDLE_BUS_TRIALS));
+    end
+  endtask
+
+  // ===========================================================================
   // Runs
   // ===========================================================================
 
@@ -1869,6 +2025,9 @@ module rovuma_rast_tb;
     end else begin
       check_peak(6'h15);
     end
+
+    // Short core resets against a core-register write
+    core_reset_write_race();
   endtask
 
   // APB reset alone in mid-traffic and in mid-transfer
@@ -1950,6 +2109,9 @@ module rovuma_rast_tb;
     apb_write(ADDR_DROOP_PEAK, 32'd0);
     check_peak(10);
     end_case(0, cases[0].overflow | cases[0].status_start[0]);
+
+    // APB resets in a setup phase directly after a core read
+    apb_reset_idle_bus();
   endtask
 
   // Reset values, fields, access errors and counters
