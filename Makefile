@@ -4,7 +4,7 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES    ?= 8
-FLOW_VARIANT ?= metal
+FLOW_VARIANT ?= base
 OPENROAD     ?= openroad
 
 SHELL       := /bin/bash
@@ -50,105 +50,61 @@ place: floorplan
 route: place
 	$(ORFS) route
 
-# In the release variant the final database is the metal ECO's (below).
-# Another variant, for example FLOW_VARIANT=fresh, lays out the RTL from
-# scratch. Releases 1.0 to 1.2 are built in release 1.2's tree.
-ifeq ($(FLOW_VARIANT),metal)
-final: metal
-else
 final: route
 	$(ORFS) finish
-endif
 
 # -----------------------------------------------------------------------------
-# Releases 1.0, 1.1 and 1.2, the base of the metal ECO
+# Earlier releases, each in a work tree of its own commit
 # -----------------------------------------------------------------------------
 
-# Release 1.2's commit builds all three in a work tree under build/: release
-# 1.0 from its own commit, release 1.1 as the functional ECO on it, and
-# release 1.2 as the spare ECO on that, each at the thread count that it
-# was signed off with. The sub-make gets none of this make's variables, so
-# that a FLOW_VARIANT or NUM_CORES given here does not reach it.
-REL12_COMMIT  := 1a0fd6c0739262d3e85fbfa7b7345c257652228c
-REL12_TREE    := $(CURDIR)/build/release-1.2
-REL12_CORES   := 8
-REL12_MAKE     = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(REL12_TREE)
-BASE_RESULTS  := $(REL12_TREE)/build/base-1.0/build/flow/results/asap7/rovuma_rast/base
-REL11_RESULTS := $(REL12_TREE)/build/flow/results/asap7/rovuma_rast/eco
-REL12_RESULTS ?= $(REL12_TREE)/build/flow/results/asap7/rovuma_rast/spare
+# Release 1.2's commit builds releases 1.0 to 1.2: release 1.0 from its own
+# commit, release 1.1 as the functional ECO on it, and release 1.2 as the
+# spare ECO on that. Release 1.3's commit builds release 1.3, the metal-only
+# ECO on release 1.2 (flow/metal/ and flow/eco/patch.py run there). Each
+# runs at the thread count that it was built with, and the sub-make gets
+# none of this make's variables.
+REL12_COMMIT := 1a0fd6c0739262d3e85fbfa7b7345c257652228c
+REL13_COMMIT := 14cffdba7a7238aa480e6aa07bcfb6d56a428167
+REL12_TREE   := $(CURDIR)/build/release-1.2
+REL13_TREE   := $(CURDIR)/build/release-1.3
+REL_CORES    := 8
+SUB_MAKE      = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.2-signoff
-.PHONY: trace-spares eco-hold-demo trace-hold-demo
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.2-signoff release-1.3 release-1.3-signoff
+.PHONY: trace-spares eco-hold-demo trace-hold-demo trace-metal
+
 $(REL12_TREE)/Makefile:
 	git worktree prune
 	git worktree add --detach $(REL12_TREE) $(REL12_COMMIT)
 
+$(REL13_TREE)/Makefile:
+	git worktree prune
+	git worktree add --detach $(REL13_TREE) $(REL13_COMMIT)
+
 release-1.0: | $(REL12_TREE)/Makefile
-	$(REL12_MAKE) base NUM_CORES=$(REL12_CORES)
+	$(SUB_MAKE) -C $(REL12_TREE) base NUM_CORES=$(REL_CORES)
 
 release-1.1: | $(REL12_TREE)/Makefile
-	$(REL12_MAKE) eco NUM_CORES=$(REL12_CORES)
+	$(SUB_MAKE) -C $(REL12_TREE) eco NUM_CORES=$(REL_CORES)
 
 release-1.2: | $(REL12_TREE)/Makefile
-	$(REL12_MAKE) final NUM_CORES=$(REL12_CORES)
+	$(SUB_MAKE) -C $(REL12_TREE) final NUM_CORES=$(REL_CORES)
 
-# Release 1.2's own sign-off and checks, in its tree
 release-1.2-signoff: | $(REL12_TREE)/Makefile
-	$(REL12_MAKE) signoff NUM_CORES=$(REL12_CORES)
+	$(SUB_MAKE) -C $(REL12_TREE) signoff NUM_CORES=$(REL_CORES)
 
-# The earlier ECOs' traces, in release 1.2's tree
+# Release 1.3's tree builds release 1.2 again in its own build folder.
+release-1.3: | $(REL13_TREE)/Makefile
+	$(SUB_MAKE) -C $(REL13_TREE) final NUM_CORES=$(REL_CORES)
+
+release-1.3-signoff: | $(REL13_TREE)/Makefile
+	$(SUB_MAKE) -C $(REL13_TREE) signoff NUM_CORES=$(REL_CORES)
+
 trace-spares eco-hold-demo trace-hold-demo: | $(REL12_TREE)/Makefile
-	$(REL12_MAKE) $@ NUM_CORES=$(REL12_CORES)
+	$(SUB_MAKE) -C $(REL12_TREE) $@ NUM_CORES=$(REL_CORES)
 
-# -----------------------------------------------------------------------------
-# Release 1.3: the metal-only ECO on release 1.2's spare cells
-# -----------------------------------------------------------------------------
-
-# The new RTL is synthesized in FLOW_VARIANT metal. flow/eco/patch.py
-# proves which register cones differ from release 1.2's netlist, and
-# flow/metal/ builds the patch from spare cells of release 1.2's database,
-# routes only the nets whose pins changed and holds every other wire. ORFS
-# then writes the final views. The ECO is redone only when the content of
-# its inputs changes.
-METAL_RESULTS := $(WORK_HOME)/results/asap7/rovuma_rast/metal
-METAL_LOGS    := $(WORK_HOME)/logs/asap7/rovuma_rast/metal
-METAL_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-  FLOW_VARIANT=metal NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
-TRACE_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=2 DONT_USE_CELLS='$(DONT_USE)'
-METAL_INPUTS   = $(REL12_RESULTS)/6_final.odb $(REL12_RESULTS)/6_final.sdc $(REL12_RESULTS)/scan_chains.txt \
-  $(REL11_RESULTS)/1_2_yosys.v $(METAL_RESULTS)/1_2_yosys.v \
-  flow/eco/netlist.py flow/eco/patch.py flow/metal/metal.mk flow/metal/apply.py flow/metal/blocked_spares.txt \
-  flow/metal/route_held.tcl flow/metal/route_scratch.tcl flow/metal/splice_wires.py flow/metal/wire_diff.py \
-  flow/eco_common.tcl flow/eco_extract.tcl flow/config.mk
-
-.PHONY: metal-synth metal used-spares
-metal-synth:
-	$(METAL_ORFS) synth
-
-metal: release-1.2 metal-synth
-	mkdir -p $(METAL_RESULTS) $(METAL_LOGS)
-	sha256sum $(METAL_INPUTS) | sed 's|$(CURDIR)/||' >$(METAL_RESULTS)/metal_inputs.sha256.new
-	if cmp -s $(METAL_RESULTS)/metal_inputs.sha256.new $(METAL_RESULTS)/metal_inputs.sha256 \
-	    && test -f $(METAL_RESULTS)/6_final.gds; then \
-	  echo "metal ECO inputs unchanged, $(METAL_RESULTS)/6_final.odb stands"; \
-	else \
-	  rm -f $(METAL_RESULTS)/metal_inputs.sha256 $(METAL_RESULTS)/6_*; \
-	  cp $(REL12_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_route.sdc && \
-	  cp $(REL12_RESULTS)/bump_map.txt $(METAL_RESULTS)/ && \
-	  $(MAKE) --no-print-directory metal-run && \
-	  $(METAL_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
-	  mv $(METAL_RESULTS)/metal_inputs.sha256.new $(METAL_RESULTS)/metal_inputs.sha256; \
-	fi
-	cmp $(METAL_RESULTS)/used_spares.txt flow/metal/used_spares.txt
-
-include flow/metal/metal.mk
-
-# The ECO writes the list of the spares that it uses, and the committed
-# copy must equal it: `make used-spares` renews the copy.
-used-spares:
-	cp $(METAL_RESULTS)/used_spares.txt flow/metal/used_spares.txt
+trace-metal: | $(REL13_TREE)/Makefile
+	$(SUB_MAKE) -C $(REL13_TREE) $@ NUM_CORES=$(REL_CORES)
 
 # -----------------------------------------------------------------------------
 # CI: synthesis to global placement
@@ -180,7 +136,7 @@ CI_EARLY_CORES    ?= 12
 ci:
 	files=$$($(ORFS) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p'); \
 	test -n "$$files" || { echo "ci: ORFS gives no VERILOG_FILES"; exit 1; }; \
-	$(MAKE) --no-print-directory -k -j3 ci-layout ci-function ci-model FLOW_VARIANT=ci VERILOG_FILES="$$files"
+	$(MAKE) --no-print-directory -k -j3 ci-layout ci-function ci-model ci-four-state FLOW_VARIANT=ci VERILOG_FILES="$$files"
 
 ci-model:
 	python3 -m pytest -q tests/model
@@ -219,15 +175,8 @@ signoff: final macro-views
 	cmp build/power_sources.toml signoff/rovuma_rast.power.toml
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/rovuma_rast || status=1; \
-	$(MAKE) --no-print-directory -k checks-final $(RELEASE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k checks-final || status=1; \
 	exit $$status
-
-# The ECOs keep release 1.0's floorplan, and their chains are traced on
-# the final database.
-RELEASE_CHECKS = $(if $(filter metal,$(FLOW_VARIANT)),FLOORPLANNED=$(BASE_RESULTS)/2_floorplan.odb PLACED=$(RESULTS)/6_final.odb)
-
-# The checks read the list of the spares that the metal ECO uses.
-USED_SPARES = $(if $(filter metal,$(FLOW_VARIANT)),$(CURDIR)/flow/metal/used_spares.txt)
 
 # Sign-off's views of the kit SRAMs: the kit's Liberty without its
 # placeholder power, so that each macro counts with the specification's
@@ -256,7 +205,7 @@ report-place:
 
 # Pictures in runs/: the floorplan for the README from the final database,
 # and the routed signal layers from the final GDS
-PICTURE_RUN ?= run 13
+PICTURE_RUN ?= run 14
 
 .PHONY: floorplan-png layout-png
 floorplan-png:

@@ -2,8 +2,8 @@
 # register_map.py : register addresses, access errors and REVISION
 # =============================================================================
 
-REVISION_MAJOR = 1
-REVISION_MINOR = 3
+REVISION_MAJOR = 2
+REVISION_MINOR = 0
 REVISION_VALUE = (REVISION_MAJOR << 8) | REVISION_MINOR
 
 # Address: name, domain, access, reset value

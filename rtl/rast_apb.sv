@@ -25,6 +25,7 @@ module rast_apb (
   input  logic        cdc_busy,
   input  logic        cdc_done,
   input  logic [31:0] cdc_rdata,
+  input  logic        cdc_error,
   input  logic        cdc_core_ready
 );
 
@@ -35,8 +36,8 @@ module rast_apb (
   localparam logic [3:0]  WORD_DROOP_PEAK     = 4'd8;
   localparam logic [3:0]  WORD_REVISION       = 4'd9;
   localparam logic [31:0] ID_VALUE            = 32'h5241_5354;
-  // Release 1.3: major number in bits 15:8, minor number in bits 7:0
-  localparam logic [31:0] REVISION_VALUE      = 32'h0000_0103;
+  // Release 2.0: major number in bits 15:8, minor number in bits 7:0
+  localparam logic [31:0] REVISION_VALUE      = 32'h0000_0200;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -134,8 +135,13 @@ module rast_apb (
         end
       end
 
+      // The bus is only read while the master holds the transfer. An APB
+      // reset acts two edges late, and the master may drop the transfer and
+      // drive an idle bus in between.
       STATE_LAUNCH: begin
-        if (!cdc_core_ready) begin
+        if (!(apb_psel && apb_penable)) begin
+          state_next = STATE_IDLE;
+        end else if (!cdc_core_ready) begin
           state_next     = STATE_RESPOND;
           response_error = 1'b1;
         end else if (!cdc_busy) begin
@@ -146,15 +152,12 @@ module rast_apb (
 
       STATE_WAIT: begin
         if (cdc_done) begin
-          state_next = STATE_RESPOND;
-          cdc_finish = 1'b1;
-          if (!apb_pwrite) begin
-            response_data = cdc_rdata;
-          end
-        end else if (!cdc_core_ready) begin
           state_next     = STATE_RESPOND;
           cdc_finish     = 1'b1;
-          response_error = 1'b1;
+          response_error = cdc_error;
+          if (!apb_pwrite && !cdc_error) begin
+            response_data = cdc_rdata;
+          end
         end
       end
 

@@ -14,6 +14,7 @@ module rast_cdc (
   output logic        apb_busy,
   output logic        apb_done,
   output logic [31:0] apb_rdata,
+  output logic        apb_error,
   output logic        apb_core_ready,
 
   // Core side
@@ -35,6 +36,7 @@ module rast_cdc (
   logic        request_sync;
   logic        armed_q;
   logic        acknowledge_q;
+  logic        refused_q;
   logic [31:0] read_hold;
 
   // ---------------------------------------------------------------------------
@@ -67,8 +69,8 @@ module rast_cdc (
     .q   (acknowledge_sync)
   );
 
-  // The core reports ready only after it has seen the request low, so a
-  // core reset shorter than a pclk period still aborts a pending request.
+  // Ready only lets the APB side refuse at once. Its view lags the core, so
+  // the answer to a request that was raised comes from the core alone.
   rast_sync u_ready_sync (
     .clk (pclk),
     .d   (armed_q),
@@ -78,6 +80,7 @@ module rast_cdc (
   assign apb_busy  = request_q || acknowledge_sync;
   assign apb_done  = request_q && acknowledge_sync;
   assign apb_rdata = read_hold;
+  assign apb_error = refused_q;
 
   // ---------------------------------------------------------------------------
   // Core side
@@ -89,24 +92,25 @@ module rast_cdc (
     .q   (request_sync)
   );
 
-  assign core_access = armed_q && request_sync && !acknowledge_q;
+  assign core_access = request_sync && !acknowledge_q && !rst;
   assign core_index  = index_q;
   assign core_write  = write_q;
   assign core_wdata  = wdata_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      armed_q       <= 1'b0;
+    armed_q <= !rst;
+  end
+
+  // The acknowledge and its error flag are not cleared by the core reset. A
+  // request that arrives during the reset is acknowledged as refused and not
+  // performed, and one taken before the reset stays acknowledged, so the APB
+  // side's answer always matches what the core did.
+  always_ff @(posedge clk) begin
+    if (request_sync && !acknowledge_q) begin
+      acknowledge_q <= 1'b1;
+      refused_q     <= rst;
+    end else if (!request_sync) begin
       acknowledge_q <= 1'b0;
-    end else begin
-      if (!request_sync) begin
-        armed_q <= 1'b1;
-      end
-      if (core_access) begin
-        acknowledge_q <= 1'b1;
-      end else if (!request_sync) begin
-        acknowledge_q <= 1'b0;
-      end
     end
   end
 

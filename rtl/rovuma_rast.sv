@@ -256,6 +256,7 @@ module rovuma_rast #(
   logic        cdc_busy;
   logic        cdc_done;
   logic [31:0] cdc_rdata;
+  logic        cdc_error;
   logic        cdc_core_ready;
 
   logic        core_access;
@@ -289,6 +290,7 @@ module rovuma_rast #(
     .cdc_busy       (cdc_busy),
     .cdc_done       (cdc_done),
     .cdc_rdata      (cdc_rdata),
+    .cdc_error      (cdc_error),
     .cdc_core_ready (cdc_core_ready)
   );
 
@@ -303,6 +305,7 @@ module rovuma_rast #(
     .apb_busy       (cdc_busy),
     .apb_done       (cdc_done),
     .apb_rdata      (cdc_rdata),
+    .apb_error      (cdc_error),
     .apb_core_ready (cdc_core_ready),
     .clk            (clk),
     .rst            (rst),

@@ -6,31 +6,10 @@ include = ["signoff/rovuma_rast.limits.toml", "signoff/rovuma_rast.power.toml"]
 design  = "design.json"
 patience = 4
 
-# Release 1.3 is release 1.2's database with a register change made in the
-# metal layers alone on its spare cells (`make metal`), so the netlist is the
-# new RTL's synthesis. Release 1.2 is built in its own tree under build/.
-[vars]
-release12 = "build/release-1.2/build/flow/results/asap7/rovuma_rast/spare"
-
 [files]
-synth = "build/flow/results/asap7/rovuma_rast/metal/1_2_yosys.v"
-odb   = "build/flow/results/asap7/rovuma_rast/metal/6_final.odb"
-gds   = "build/flow/results/asap7/rovuma_rast/metal/6_final.gds"
-
-# =============================================================================
-# ECO
-# =============================================================================
-
-# The metal ECO starts from release 1.2's routed database as `make
-# release-1.2` rebuilds it. Every cell keeps its master and place, fill and
-# taps included. The masks listed under layers, which the record gives as
-# unchanged, must hold every shape; M1 to M6 and V1 to V5 change.
-[frozen]
-start  = "$release12/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8", "V9"]
-reason = "release 1.3 is a metal-only ECO on release 1.2's routed database: spare cells of release 1.2 are rewired into the REVISION decode and the STATUS.ALARM bit, and only the nets whose pins changed are routed again. One spare flop becomes the ALARM register: its clock pin joins a leaf net of the clk tree, which the clock_tree item counts as a change of the tree, so it is listed under except"
-except = ["spare_112_flop0"]
+synth = "build/flow/results/asap7/rovuma_rast/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/rovuma_rast/base/6_final.odb"
+gds   = "build/flow/results/asap7/rovuma_rast/base/6_final.gds"
 
 # =============================================================================
 # Macros
@@ -162,8 +141,8 @@ fails = "bench:run/test=droop_peak"
 
 # The bench must catch a wrong REVISION value (Interface, Section 4).
 [[fault]]
-name  = "revision_minor_wrong"
-patch = "tb/faults/revision_minor_wrong.patch"
+name  = "revision_major_wrong"
+patch = "tb/faults/revision_major_wrong.patch"
 fails = "bench:run/test=registers,revision"
 
 # The bench must catch a STATUS.ALARM clear that wins over a new alarm in
@@ -240,5 +219,5 @@ reason = "register index, direction and write data, held by the APB side from th
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cdc.apb_rdata"]
-reason = "read data, held by the core from the acknowledge's rise until the request falls, and taken by the APB side only once the synchronized acknowledge is high"
+from   = ["u_cdc.apb_rdata", "u_cdc.apb_error"]
+reason = "read data and the refusal flag, held by the core from the acknowledge's rise until the request falls, and taken by the APB side only once the synchronized acknowledge is high"

@@ -6,8 +6,8 @@ from model import register_map
 
 
 def test_revision_value():
-    assert register_map.REVISION_VALUE == 0x0000_0103
-    assert register_map.release(register_map.REVISION_VALUE) == (1, 3)
+    assert register_map.REVISION_VALUE == 0x0000_0200
+    assert register_map.release(register_map.REVISION_VALUE) == (2, 0)
     assert register_map.address_of("REVISION") == 0x024
 
 
