@@ -78,12 +78,17 @@ exists and passes. Bench runs are named by their plusargs (``test=NAME``).
      - closed (run 08: signoff gatesim passes 24 of 24 items, every run on the synthesized and the final netlist, from three random starts and all ones)
    * - DR-7
      - A reset of one domain alone replays the last register write or
-       invents a write of zero.
+       invents a write of zero. Later cases (R-13, R-14): a short core
+       reset lets a write be applied and still answered with
+       ``apb_pslverr``, and an APB reset in a setup phase makes the core
+       perform a write built from the idle bus.
      - high
-     - Four-phase handshake with both levels reset to 0 (replaces the
-       toggle scheme, see R2-3).
+     - Four-phase handshake with the request reset to 0 (replaces the
+       toggle scheme, see R2-3). The core refuses a request that it sees
+       in reset and keeps its acknowledge through the reset, and the APB
+       side launches only while the master holds the transfer.
      - ``test=reset_apb``, ``test=reset_core``
-     - closed (reset_apb and reset_core pass)
+     - closed for release 2.0 (run 14)
    * - DR-8
      - Ports accept transfers for up to three cycles into reset.
      - medium
@@ -520,5 +525,72 @@ the metal ECO. The findings below are taken up by release 1.3 (record
        change it. Open: a route in which the held nets are ordinary
        wires that the router checks but cannot move.
      - signoff ``routing``, signoff ``drc`` with seeds 2 to 5
-     - open (release 1.3 not signed off)
+     - open for release 1.3, which stays not signed off; release 2.0 is
+       a new layout with no held wires, and its ``routing`` and ``drc``
+       pass (run 14)
+
+
+7. Findings of the release 1.3 review
+=====================================
+
+The register crossing and the project's own checks were read again after
+release 1.3. The findings below are taken up by release 2.0, a new layout
+of the RTL (record ``runs/14_crossing_layout.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - ID
+     - Case
+     - Severity
+     - Change
+     - Covered by
+     - Status
+   * - R-13
+     - A core reset of four to nine ``clk`` cycles. The APB side's copy
+       of the core's ready level lags the core, so it starts a write while
+       the core is in reset, the core takes it after the reset, and the
+       APB side then sees the late ready low and answers with
+       ``apb_pslverr``. The write was applied (about 40 of 140 trials at
+       four to seven cycles).
+     - high
+     - The core acknowledges a request that it sees in reset with an
+       error flag and does not perform it, and keeps its acknowledge
+       through its reset. The APB side takes the answer from the core
+       alone and no longer ends a waiting transfer on the ready level.
+     - ``test=reset_core`` (write race sweep)
+     - closed (run 14)
+   * - R-14
+     - An APB reset between a completed read and the next setup phase.
+       The FSM waits in its launch state for the crossing, the master
+       drops the transfer and drives an idle bus, and the launch raises a
+       request from the idle bus's address, direction and data before the
+       reset acts, so the core performs a write that no transfer made.
+     - high
+     - The launch state requires ``apb_psel`` and ``apb_penable`` and
+       returns to idle when the master no longer holds the transfer.
+       ``cdc_start`` is raised in no other state without ``apb_psel``.
+     - ``test=reset_apb`` (idle-bus sweep)
+     - closed (run 14)
+   * - R-15
+     - With ``clk`` at 11 to 16 ns and ``pclk`` at 5 ns, an APB reset
+       that cuts a core-register read lets the next read return the cut
+       read's data, because the core does not see the request's short low.
+     - medium
+     - The specification limits the ``clk`` period to at most the
+       ``pclk`` period (Specification, Section 8.1). The crossing was
+       not changed for slower core clocks.
+     - none; the bench runs only the nominal periods
+     - open outside the specified range
+   * - R-16
+     - The four-state check had not compiled since release 1.1, because
+       it used the bench's sensor model, which Icarus rejects, and
+       neither sign-off nor CI ran it.
+     - medium
+     - An own sensor model for Icarus; the check runs in
+       ``make checks-final`` and ``make ci``, and its spoiled copy fails
+       on an unknown ``px_valid``.
+     - ``make check-four-state``, ``make bad-four-state``
+     - closed (run 14)
 

@@ -336,6 +336,9 @@ enters on the south edge and ``pclk`` on the north edge, and the block's
 own trees balance the registers of each. The lane clock gates are inside
 the block.
 
+``pclk`` may stop between APB transfers, or stay stopped from power-up
+with ``presetn`` low. The core domain needs no ``pclk`` edge.
+
 The port registers are the flops that receive a group's inputs or drive
 its outputs. The table below gives the clock's arrival at them in run 10,
 in functional mode with propagated clocks and sign-off's parasitics,
@@ -464,17 +467,18 @@ Reset        Ports                               Effect when asserted alone
              reset ends.                         box stage then discards input beats until one has
                                                  tile first set. Core-domain registers return to
                                                  their reset values. The APB port keeps working,
-                                                 and while the core is in reset an access to a
-                                                 core-domain register ends at once with
-                                                 ``apb_pslverr`` high.
+                                                 and core-domain registers answer with
+                                                 ``apb_pslverr`` high in the window that the
+                                                 Rovuma-RAST Interface, Section 4 gives.
 ``presetn``  ``apb_pready`` is low while the     The core keeps running on its last configuration.
-             APB domain is in reset.             A core-domain write that the core had already
-                                                 taken is applied exactly once, and one that had
-                                                 not reached the core is not applied. A transfer
-                                                 whose access phase was taken before ``presetn``
-                                                 fell, and which the master still holds after the
-                                                 reset, ends with ``apb_pslverr`` high and is not
-                                                 applied again.
+             APB domain is in reset.             The APB domain's logic is reset from the third
+                                                 ``pclk`` edge after ``presetn`` falls. A transfer
+                                                 whose setup phase was sampled at an earlier edge,
+                                                 and which the master still holds after the reset,
+                                                 ends with ``apb_pslverr`` high and has been
+                                                 applied at most once. A setup phase sampled after
+                                                 the reset has acted is served normally once the
+                                                 reset ends.
 ===========  ==================================  ==================================================
 
 The testbench resets each domain alone in mid-traffic and makes an access

@@ -55,10 +55,11 @@ until the end of the reset.
 
 The APB port follows AMBA APB with wait states. A transfer takes at least
 two ``pclk`` cycles. ``apb_pready`` is low while the APB domain is in
-reset. A transfer whose access phase the slave had already taken when
-``presetn`` fell, and which the master still holds after the reset, ends
-with ``apb_pslverr`` high and is not applied again. A setup phase that
-falls inside the reset is served normally once the reset ends.
+reset. The APB domain's logic is reset from the third ``pclk`` edge after
+``presetn`` falls. A transfer whose setup phase was sampled at an earlier
+edge, and which the master still holds after the reset, ends with
+``apb_pslverr`` high and has been applied at most once. A setup phase
+sampled after the reset has acted is served normally once the reset ends.
 
 3. Output order
 ===============
@@ -81,10 +82,13 @@ In tile coordinates the beat covers pixels x = 8 (s mod 2) + 4 (m mod 2)
 The registers are 32 bits wide at the byte addresses below. An access to
 an address of 0x028 or above, to an address that is not a multiple of four,
 or a write to a read-only register ends with ``apb_pslverr`` high, changes
-nothing and reads 0. Registers of the core domain answer with
-``apb_pslverr`` high and read 0 while the APB side sees the core in reset.
+nothing and reads 0. From at most the third ``clk`` edge and then the
+third ``pclk`` edge after ``rst_n`` falls, until at most the fifth ``clk``
+edge and then the third ``pclk`` edge after it rises, an access to a
+core-domain register ends with ``apb_pslverr`` high after no wait state.
 A core-domain transfer that is waiting on the core when the core reset
-begins ends the same way, unless the core had already taken it, in which
+begins, or whose request reaches the core during the reset, ends the same
+way after its wait states, unless the core had already taken it, in which
 case it completes normally. A read returns the value at the moment the
 core takes the request. A transfer may start in the cycle after the
 previous one ends.
@@ -95,7 +99,8 @@ Address    Name                Domain  Access  Reset         Fields
 0x000      ``ID``              APB     RO      0x5241_5354   block identifier
 0x004      ``SCRATCH``         APB     RW      0x0000_0000   free for software
 0x008      ``CONFIG``          core    RW      0x0000_2801   [0] sensor enable, [13:8] alarm threshold
-0x00C      ``THROTTLE_HOLD``   core    RW      0x0000_0040   [15:0] alarm-low cycles before lanes reopen
+0x00C      ``THROTTLE_HOLD``   core    RW      0x0000_0040   [15:0] alarm-low cycles before lanes reopen,
+                                                             loaded while the alarm is high
 0x010      ``STATUS``          core    RW1C    0x0000_0000   [0] OVERFLOW (sticky, write 1 to clear),
                                                              [1] THROTTLE (read-only, lanes stopped),
                                                              [2] ALARM (sticky, write 1 to clear)
@@ -104,7 +109,7 @@ Address    Name                Domain  Access  Reset         Fields
 0x01C      ``THROTTLE_COUNT``  core    RO      0x0000_0000   [15:0] throttle events (wraps)
 0x020      ``DROOP_PEAK``      core    RW      0x0000_0000   [5:0] highest droop code while the sensor is
                                                              enabled, since reset or the last write
-0x024      ``REVISION``        APB     RO      0x0000_0103   [15:8] major release number,
+0x024      ``REVISION``        APB     RO      0x0000_0200   [15:8] major release number,
                                                              [7:0] minor release number
 =========  ==================  ======  ======  ============  ================================================
 
@@ -131,8 +136,8 @@ holds the lanes sets ``STATUS.ALARM`` again but adds no count. The count
 wraps from 0xFFFF to 0.
 
 ``REVISION`` tells software which release of the block it runs on: bits
-15:8 hold the major and bits 7:0 the minor release number, 0x0000_0103 for
-release 1.3. It is read-only and answered in the APB domain, so it can be
+15:8 hold the major and bits 7:0 the minor release number, 0x0000_0200 for
+release 2.0. It is read-only and answered in the APB domain, so it can be
 read while the core is in reset, and a write to it ends with
 ``apb_pslverr`` high. Releases before 1.3 have no ``REVISION`` register and
 answer 0x024 with ``apb_pslverr`` high, which software can take for
@@ -153,7 +158,7 @@ Core-domain transfers wait on the core. With ``clk`` and ``pclk`` at their
 nominal periods, a core-domain transfer that ends without an error has at
 most three wait states (access-phase cycles with ``apb_pready`` low), or
 four when its setup phase directly follows the end of another core-domain
-transfer. Cycles in which the APB domain is still in its own reset are not
+transfer that reached the core. Cycles in which the APB domain is still in its own reset are not
 counted.
 
 5. Droop sensor

@@ -210,6 +210,13 @@ free bank. Behind the skid buffer it falls one cycle after either
 condition arises. At a tile's end the partial words are
 flushed, and the list lengths are kept beside the bank.
 
+Staging never stalls the input within a tile, so a tile is taken at one
+Gaussian per cycle whatever its boxes. A tile that directly follows
+another waits at most 7 cycles in all for the previous tile's last index
+words, and for the swap of Section 4.3 while the other bank is still being
+read. Both bounds come from an exhaustive search of the staging logic
+(``model/staging_bound.py``).
+
 4.3 Banks
 ---------
 
@@ -364,6 +371,11 @@ head can start, which is a record or end marker whose bank is free (Section
 A blend is one lane cycle spent on one (Gaussian, pixel) pair. The
 ``BLEND_COUNT`` register counts them over all lanes, and the sustained
 blend rate is 100 x blends / (``LANES`` x cycles).
+The project measures it on ten tiles of 20 to 40 Gaussians spread over the
+tile with full-tile boxes (sigma 6 to 12 pixels, 15% sharp, opacity 0.05
+to 0.9), offered in 97% of cycles with ``px_ready`` always high, from the
+first tile's last beat to the last tile but one. An uneven workload, such
+as one with every record on one lane, cannot reach the rate.
 
 6.2 Pixel arithmetic
 --------------------
@@ -483,6 +495,10 @@ a closed gate freezes them together. A pulse that leaves a gated lane into
 the free-running domain is ANDed with the enable that the clock gate
 latches for the same edge, so a frozen register cannot repeat a transfer.
 
+The slice is specified for any phase of the two clocks with the ``clk``
+period at most the ``pclk`` period. The wait-state bound of the Rovuma-RAST
+Interface, Section 4 holds at the nominal periods.
+
 8.2 Resets
 ----------
 
@@ -506,9 +522,10 @@ A reset of the core alone:
 - leaves the box stage idle, so it discards input beats until one has tile
   first set;
 - returns the core-domain registers to their reset values;
-- leaves the APB domain working. While the APB side's synchronized copy of
-  the core reset is asserted, core-domain registers answer at once with
-  ``apb_pslverr`` high.
+- leaves the APB domain working. Core-domain registers answer with
+  ``apb_pslverr`` high in the window that the Rovuma-RAST Interface,
+  Section 4 gives, and a request that reaches the core during the reset
+  is refused (Section 8.3).
 
 A reset of the APB domain alone leaves the core running on its last
 configuration. A core-domain write that the core had already taken is
@@ -523,40 +540,42 @@ Core-domain registers are reached by a four-phase handshake in
 data held stable, the core performs the access on the request's rising edge
 and raises an acknowledge with the read data held stable, the APB side
 completes the transfer and lowers the request, and the core then lowers
-the acknowledge. Both levels reset to 0. After its own reset the APB side
-waits for acknowledge low before it requests again, and after its own reset
-the core ignores the request until it has seen it low. Neither reset alone
-can then replay or invent a write.
+the acknowledge. The request resets to 0 with the APB domain, and after
+its own reset the APB side waits for acknowledge low before it requests
+again.
+
+The core reset clears neither the acknowledge nor the error flag that the
+core holds with it. A request that the core sees during its reset is
+acknowledged with the error flag set and is not performed, and the APB side
+ends the transfer with ``apb_pslverr`` high. A request that the core took
+before its reset stays acknowledged and completes normally. The APB side's
+answer therefore matches what the core did, however late the APB side's
+synchronized copy of the core's ready level is. That copy, which is low
+from the edge after the core reset asserts until the edge after it ends,
+only lets the APB side refuse a new core-domain transfer at once.
+
+The APB side reads ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` only
+while the master holds the transfer (``apb_psel`` high, and ``apb_penable``
+high after the setup phase). An APB reset acts two edges after
+``presetn`` falls, and a master in reset may drop its transfer and drive an
+idle bus in between, so a transfer that is no longer held raises no
+request. Neither reset alone can then replay or invent a write.
 
 The APB side decodes the word address from ``apb_paddr[5:2]``, and words 0
 to 9 are mapped. ``ID``, ``SCRATCH`` and ``REVISION`` (words 0, 1 and 9)
 are answered in the APB domain, and every other mapped word crosses. The
 crossing carries the low three bits of the word address as the register
-index, so
-``DROOP_PEAK`` (word 8) crosses as index 0. No other core-domain register
-uses index 0, because ``ID`` never crosses.
-
-``DROOP_PEAK`` is the one functional change of release 1.1, made as an ECO
-on the layout of release 1.0. For that reason the index stays three bits
-wide and ``rast_cdc`` is unchanged, so the change is confined to the decode
-in ``rast_apb`` and the new register in ``rast_regs``.
-
-``REVISION`` (word 9) and ``STATUS.ALARM`` are the register change of
-release 1.3, made in the metal layers of release 1.2 on its spare cells
-(Section 9.6). ``REVISION`` is a constant answered in the APB domain, so
-the crossing is unchanged, and ``STATUS.ALARM`` is one new flop in
-``rast_regs`` with its read-data bit in the crossing's read hold.
+index, so ``DROOP_PEAK`` (word 8) crosses as index 0. No other
+core-domain register uses index 0, because ``ID`` never crosses.
 
 ``REVISION`` holds the major release number in bits 15:8 and the minor
-number in bits 7:0. In the layout, the data pin of each APB read-data flop
-whose ``REVISION`` bit is 1 takes the flop's old data ORed with the
-``REVISION`` read select, built from spare gates, and the other bits are
-untouched. A later metal-only release raises the minor number in the
-metal layers alone: a bit that becomes 1 gets the same OR from a spare
-gate of a cluster near its read-data flop, and a bit that becomes 0 has
-its flop's data pin joined to the old read data again. A release that
-changes the base layers raises the major number and sets the minor
-number to 0.
+number in bits 7:0. A release that changes the base layers raises the
+major number and sets the minor number to 0. A metal-only release raises
+the minor number in the metal layers alone: the data pin of each APB
+read-data flop whose ``REVISION`` bit becomes 1 takes the flop's old data
+ORed with the ``REVISION`` read select, built from spare gates of a cluster
+near the flop (Section 9.6), and a bit that becomes 0 has its flop's data
+pin joined to the old read data again.
 
 8.4 Droop sensor and throttle
 -----------------------------
@@ -573,7 +592,9 @@ sensor's alarm output falls, and the hold counter then keeps the enables
 low for ``THROTTLE_HOLD`` further cycles. The lanes reopen, and
 ``pm_throttle_ack`` falls, at edge ``THROTTLE_HOLD`` + 2 counted from the
 edge at which the sensor's alarm output falls. An alarm that returns
-during the hold reloads the counter.
+during the hold reloads the counter. The counter loads ``THROTTLE_HOLD``
+while the alarm register is high, so a write during the hold applies from
+the next alarm.
 
 The sensor's code output is also registered once, and that register drives
 ``pm_droop_code`` and feeds ``DROOP_PEAK`` in ``rast_regs``, whose update
