@@ -315,7 +315,6 @@ module rast_ctu (
 
   logic        item_valid [2];
   logic        item_end_flag [2];
-  logic        item_bank [2];
   logic [1:0]  item_sub_tile [2];
   logic [13:0] item_tile [2];
 
@@ -350,11 +349,9 @@ module rast_ctu (
   always_ff @(posedge clk) begin
     feature_read_address <= word_data[word_read_pointer][8 * item_index[1:0] +: 8];
     item_end_flag[0] <= item_end;
-    item_bank[0] <= read_bank;
     item_sub_tile[0] <= word_sub_tile[word_read_pointer];
     item_tile[0] <= tile_id;
     item_end_flag[1] <= item_end_flag[0];
-    item_bank[1] <= item_bank[0];
     item_sub_tile[1] <= item_sub_tile[0];
     item_tile[1] <= item_tile[0];
   end
@@ -376,7 +373,7 @@ module rast_ctu (
   logic         queue_pop;
   logic [126:0] feature_data;
 
-  assign feature_data = item_bank[1] ? feature_read_data[1][126:0] : feature_read_data[0][126:0];
+  assign feature_data = token_bank[1] ? feature_read_data[1][126:0] : feature_read_data[0][126:0];
 
   always_ff @(posedge clk) begin
     if (item_valid[1]) begin
