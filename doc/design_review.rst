@@ -552,8 +552,8 @@ of the RTL (record ``runs/14_crossing_layout.rst``).
        of the core's ready level lags the core, so it starts a write while
        the core is in reset, the core takes it after the reset, and the
        APB side then sees the late ready low and answers with
-       ``apb_pslverr``. The write was applied (about 40 of 140 trials at
-       four to seven cycles).
+       ``apb_pslverr``. The write was applied (25 of the bench's 66
+       trials, run 14).
      - high
      - The core acknowledges a request that it sees in reset with an
        error flag and does not perform it, and keeps its acknowledge

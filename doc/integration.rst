@@ -11,29 +11,16 @@ the tile rasterizer slice with its 18 kit SRAMs and the power team's droop
 sensor, and it is closed for 1,066 MHz at the slow corner. These notes give
 what the top level needs to place, connect, supply and time it.
 
-Release 1.3, not signed off (Section 13.5), is release 1.2's routed
-database with a register change made in the metal layers alone (Section
-13): the ``REVISION`` register at 0x024
-and the sticky ``STATUS.ALARM`` bit (Rovuma-RAST Interface, Section 4),
-built from release 1.2's spare cells in run 13. Every cell of release 1.2
-keeps its master and place, fill and taps included, so the base layers
-are release 1.2's and only metal and via masks change. Release 1.2 is
-release 1.1's routed database with 122 clusters of spare
-cells (Section 12), added in run 12 as a placement ECO that moved no cell
-and changed no function. Release 1.1 is release 1.0's routed database
-(run 10, rebuilt bit for bit in run 11) with one functional ECO, the
-``DROOP_PEAK`` register at 0x020 (Rovuma-RAST Interface, Section 4). That
-ECO added 229 cells, removed 101, moved none and routed 549 nets again.
-Pins, outline, macros, grid and bumps are release 1.0's. Every figure that
-depends on the layout comes from run 10 unless it is marked run 09, run 11
-or run 12. Sign-off of release 1.1 (run 11) gave the same IR drop (VSS
-10.4 mV at the sensor), clock slew (21.971 ps) and outline, power within
-0.02 mW, and slack as Section 6 and the README give it. Sign-off of
-release 1.2 (run 12) gave the same IR drop and clock slew, power within
-0.01 mW and every worst slack within 1.4 ps of run 11's, and the timing
-models of Section 11.2 are run 12's. In every run each ``scan_out`` port
-is driven through a port buffer (Section 8). The sign-off verdict of the
-block is given in the project's README.
+Release 2.0 is a new layout of the RTL (run 14), made because the
+register crossing was mended (Section 13). It keeps release 1.0's outline,
+pins, macro places, grid and bumps, which the committed floorplan scripts
+set, so a top level laid out for an earlier release takes it in the same
+place. Its cells, wires and masks are all new. Figures that depend on the
+layout come from the earlier runs named beside them (run 10 to run 12),
+except where run 14 is named; the README gives release 2.0's sign-off
+figures, and Section 11.2's timing models and their comparison with flat timing are
+run 12's (release 2.0's views were written in run 14, and not compared). In every run each
+``scan_out`` port is driven through a port buffer (Section 8).
 
 1. Outline and orientation
 ==========================
@@ -500,30 +487,26 @@ The SRAMs, the sensor and the reset synchronizers are not scanned.
 The flow writes the chains to ``scan_chains.txt`` in the results folder,
 each with its clock, length and output gate and then one flop a line from
 ``scan_in`` to ``scan_out``. The table below gives the chains of release
-1.3 (run 13). Release 1.1's ECO put one ``DROOP_PEAK`` flop on each of
-chains 0, 2, 4 and 6, which were one flop short, and the last two on
-chains 6 and 7. Release 1.3's ECO put the ``STATUS.ALARM`` flop, spare
-``spare_112_flop0``, on chain 2 at position 647, between
-``g_lane[0].u_lane.u_q1.stage_high[2]`` and ``u_regs.droop_peak[2]``.
+2.0 (run 14).
 
 =====  ========  =====  ======================
 Chain  Clock     Flops  ``scan_out`` delivers
 =====  ========  =====  ======================
-0      ``clk``   1,272  the pattern
-1      ``clk``   1,272  the pattern
+0      ``clk``   1,273  the complement
+1      ``clk``   1,273  the complement
 2      ``clk``   1,273  the complement
-3      ``clk``   1,272  the pattern
-4      ``clk``   1,272  the pattern
-5      ``clk``   1,272  the pattern
+3      ``clk``   1,274  the pattern
+4      ``clk``   1,273  the complement
+5      ``clk``   1,273  the complement
 6      ``clk``   1,273  the complement
-7      ``clk``   1,273  the complement
+7      ``clk``   1,274  the pattern
 8      ``pclk``  97     the complement
 =====  ========  =====  ======================
 
-The chains of run 13 hold 10,276 flops in all, and the ``clk`` chains are
-within one flop of ceil(10,179 / 8) = 1,273. The project's scan shift check
-shifted a pattern through every chain of run 13's final netlist with 0
-wrong bits. The other 121 spare flops are on no chain (Section 12).
+The chains of run 14 hold 10,283 flops in all, and the ``clk`` chains are
+within one flop of ceil(10,186 / 8) = 1,274. The project's scan shift check
+shifted a pattern through every chain of run 14's final netlist with 0
+wrong bits. The 122 spare flops are on no chain (Section 12).
 
 In runs 10 and 11 each ``scan_out`` port is driven by its own ``BUFx2_ASAP7_75t_L``
 port buffer (``scan_out_buffer_0`` to ``scan_out_buffer_8``) behind its
@@ -778,9 +761,9 @@ on its arcs.
 12. Spare cells
 ===============
 
-Release 1.2 holds 122 clusters of spare cells, so that a later logic change
+Release 2.0 holds 122 clusters of spare cells, so that a later logic change
 can be made in the metal layers alone (Rovuma-RAST Specification, Section
-9.6). The table below gives the spare count by type in run 12's database.
+9.6). The table below gives the spare count by type in run 14's database.
 
 =========  ========================  ===========  =====
 Type       Master                    Per cluster  Total
@@ -800,49 +783,49 @@ flop       ``SDFHx1_ASAP7_75t_L``    1            122
 tie        ``TIELOx1_ASAP7_75t_R``   1            122
 =========  ========================  ===========  =====
 
-Every point of the standard-cell rows lies within 16.34 um (Manhattan) of
+Every point of the standard-cell rows lies within 16.25 um (Manhattan) of
 every cell of one cluster, against the specification's 20 um. The map below
-is printed by the project's spare check on run 12's database (one character
+is printed by the project's spare check on run 14's database (one character
 is 2.90 um by 4.47 um, north up; ``o`` is a cluster, ``#`` a macro, ``S``
 the sensor, and the keep-out is blank).
 
 .. code-block:: text
 
    +----------------------------------------------------------------------+
-   |######...o....######...............................................o..|
-   |######......o.######..o...o....o....o.........o....o...o....o...o.....|
-   |######o.......######.....##.##..##.......o.....................o...o..|
-   |######........######...o.##.##..##..............................o.....|
-   |######........######.....##.##..##....................................|
-   |######.o.....o######o....##o##..##..o.........o........o.........o....|
+   |######...o....######..................................................|
+   |######......o.######..o...o....o....o....o....o....o...o....o...o..o..|
+   |######o.......######.....##.##..##...............................o.o..|
+   |######........######...o.##.##..##....................................|
+   |######........######o....##o##..##..............................o.....|
+   |######.o.....o######.....##.##..##..o.........o.........o........o....|
    |######........######...............###................................|
-   |######........######.....o.........###......o.........................|
+   |######........######.....o.........###................................|
    |######o.....o.######..o........o...###...o.........o........o........o|
    |######........######....o..........###................................|
    |######........######............o..###o...............................|
-   |######.o.....o######o....##o##..##.###........o.........o........o....|
-   |######........######.....##.##..##..o.................................|
+   |######.o......######o....##o##..##o###........o........o.........o....|
+   |######.......o######.....##.##..##..o.................................|
    |######........######.....##.##..##....................................|
-   |######o.....o.######..o..##.##.o##..o....o.........o........o.........|
-   |######........######..............o..................................o|
-   |######........######.......................................SSS........|
-   |######.o......######......o.........o.........o.........o. SSS...o....|
+   |######o.....o.######..o..##.##.o##.......o.........o........o.........|
+   |######........######..............o.o................................o|
+   |######........######...................o...................SSS........|
+   |######.o......######.......o........o.........o........o.. SSS...o....|
    |######.......o######o............o....................................|
    |.................o....................................................|
    |..o.........o.........o. ##.##o.##.......o.........o........o.........|
    |........................ ##.##..##...................................o|
    |........................ ##.##..##..o.................................|
-   |.......o.........o....o..##o##..##.###........o........o.........o....|
-   |...................................###o...............................|
+   |.......o.........o....o..##o##..##.###........o.........o........o....|
+   |.................................o.###o...............................|
    |o.........o.............o.........o###................................|
-   |..o....### ##o........o........o...###...o.........o........o......o..|
-   |.......### ###.....................###...o............................|
+   |..o....### ###o.......o............###.............o........o......o..|
+   |.......### ###.................o...###...o............................|
    |.......### ###..........o##.##..##.###................................|
    |.......### ###...........##.##..##...................................o|
-   |......o### ###...o.......##o##..##..o.........o........o.........o....|
+   |......o### ###...o.......##o##..##..o.........o.........o........o....|
    |o......### ###...........##.##..##....................................|
    |.......### ###........................................................|
-   |..o....### ##o........o........o.........o.........o........o.....o...|
+   |..o....### ###o.......o........o.........o.........o........o.....o...|
    |.....o.### ###..o.......o.........o.........o........o................|
    +----------------------------------------------------------------------+
 
@@ -857,116 +840,38 @@ they are, so the base layers do not change. The spare flop is not
 dont_touch, its clock, data, scan enable and scan input are tied low, and it
 is on no scan chain. A fix that uses it must clock it from a leaf net of the
 ``clk`` tree and, to keep full scan, put it on a chain. The spare check
-(``checks/spare_check.tcl``) reads the list of used spares
-(``flow/metal/used_spares.txt``) and checks them as logic (Section 13).
+(``checks/spare_check.tcl``) checks spares that a metal ECO lists as
+used (``USED_SPARES``) as logic, and every other spare as unused.
 The hand-off netlists hold every spare with its tie cell, and a top-level
 LVS sees the open outputs of the unused ones as unconnected pins.
 
-13. Release 1.3: the metal-only register change
-===============================================
+13. Release 2.0: register behaviour
+===================================
 
-13.1 Register map
------------------
+Release 2.0 holds the registers of release 1.3 (``REVISION`` at 0x024 and
+``STATUS.ALARM``, Rovuma-RAST Interface, Section 4) and changes how the
+register crossing answers around a reset of one domain. Software that runs
+on several parts reads ``REVISION`` first: release 2.0 reads 0x0000_0200,
+release 1.3 reads 0x0000_0103, and a release before 1.3 answers 0x024 with
+``apb_pslverr`` high. The table below lists what a master sees differently
+from release 1.3.
 
-Release 1.3 adds two register fields (Rovuma-RAST Interface, Section 4).
-Software that has to run on earlier parts reads ``REVISION`` first: a
-release before 1.3 answers 0x024 with ``apb_pslverr`` high.
+==============================  ==============================================
+Case                            Release 2.0
+==============================  ==============================================
+Core-domain access while the    ends with ``apb_pslverr`` high after no wait
+APB side sees the core in       state, in the window that the Interface,
+reset                           Section 4 gives
+Core-domain request that        refused by the core and not performed; the
+reaches the core during its     transfer ends with ``apb_pslverr`` high after
+reset                           its wait states
+Request taken before a core     completes normally
+reset
+Transfer that the master drops  raises no request, whatever the idle bus
+before an APB reset acts        drives
+``clk`` slower than ``pclk``    outside the specified range (Specification,
+                                Section 8.1)
+==============================  ==============================================
 
-=========  ===============  ==================================================
-Address    Register         Change in release 1.3
-=========  ===============  ==================================================
-0x010      ``STATUS``       bit 2 ``ALARM``: sticky, set at the ``clk`` edge
-                            after the alarm register is high, write 1 to
-                            clear; a new alarm wins over a clear in the same
-                            cycle
-0x024      ``REVISION``     new, APB domain, read-only, 0x0000_0103 (major 1,
-                            minor 3); a write ends with ``apb_pslverr``
-0x028 up   none             an access ends with ``apb_pslverr`` (was 0x024
-                            up)
-=========  ===============  ==================================================
-
-Ports, pins, outline, macros, grid, bumps and the cells of every other
-register are release 1.2's. ``REVISION`` changes in a later metal-only
-release by rewiring the read-data flops' data pins (Rovuma-RAST
-Specification, Section 8.3).
-
-13.2 Used spares
-----------------
-
-The ECO maps the changed logic onto spare cells of the clusters nearest
-its loads (record ``runs/13_metal_eco.rst``). The table below gives the
-spares that run 13 uses, by master, with their clusters. Sixteen of them
-build a smaller gate with inputs joined, for example a NOR2 from an
-``AOI21`` with A1 and A2 on one net, because a cluster holds one NOR2
-only. The list with each cell's role is ``flow/metal/used_spares.txt``.
-
-=========================  =====  ========================================
-Master                     Used   Clusters
-=========================  =====  ========================================
-``NAND2x1_ASAP7_75t_R``    10     76, 107, 113, 115, 116, 117
-``NOR2x1_ASAP7_75t_R``     7      69, 76, 107, 113, 115, 116, 117
-``INVx2_ASAP7_75t_R``      13     76, 107, 112, 113, 115, 116, 117
-``AOI21x1_ASAP7_75t_R``    6      76, 107, 112, 113, 115, 116
-``OAI21x1_ASAP7_75t_R``    6      76, 107, 112, 113, 115, 116
-``AOI22x1_ASAP7_75t_R``    5      107, 113, 115, 116, 117
-``OAI22x1_ASAP7_75t_R``    4      107, 113, 115, 116
-``SDFHx1_ASAP7_75t_L``     1      112 (``STATUS.ALARM``)
-total                      52     69 (1), 76 (7), 107 (9), 112 (5),
-                                  113 (9), 115 (8), 116 (9), 117 (4)
-=========================  =====  ========================================
-
-The ``STATUS.ALARM`` flop, ``spare_112_flop0``, has its clock pin on
-``clknet_leaf_328_clk_regs``, a leaf of the ungated ``clk`` register tree
-with 12 other sinks, and is on scan chain 2 (Section 8). The leaf's skew
-and the flop's latency are given in the record.
-
-13.3 Masks
-----------
-
-Only wires and vias change. The masks with changed shapes are M1 to M6 and
-V1 to V5; M7 to M9, V6 to V9, the base layers and every fill and supply
-shape are release 1.2's. The M1 shapes are the router's pin-access wires
-at the spare pins. Release 1.3 moves no wire of the M7 reservation
-(Section 4), so the top level's M7 routes are unaffected.
-
-13.4 Spares left
-----------------
-
-Of the 1,708 spare gates and flops, 1,656 are unused, and 114 of the 122
-clusters are complete with every spare unused. The spare check prints the
-reach from the unused spares as figures, since a metal-only release cannot
-add spares: the farthest point of the rows from a complete unused cluster
-is 50.10 um, in the north-east corner beside the APB pins where the
-patch took its clusters, and from an unused spare of each type it is
-between 14.93 (``AO22``) and 43.04 (``NOR2``) um (run 13's spare check). The table
-gives the spares left by type.
-
-=========  =====  =====
-Type       Total  Left
-=========  =====  =====
-nand2      244    234
-nor2       122    115
-inv        244    231
-aoi21      122    116
-oai21      122    116
-aoi22      122    117
-oai22      122    118
-ao22       122    122
-xor2       122    122
-xnor2      122    122
-buf        122    122
-flop       122    121
-=========  =====  =====
-
-One more spare, ``spare_115_nand20``, stays unused because the router could
-not reach its output pin past a held wire (``flow/metal/blocked_spares.txt``),
-so a later metal ECO should leave it out too.
-
-13.5 Status
------------
-
-Release 1.3 is not signed off. Its new wires break the corner-to-corner
-spacing rules M2.S.6 and M3.S.6 beside held wires in the north-east corner
-(record ``runs/13_metal_eco.rst``, section 9), so its masks are not fit
-for tape-out, and the hand-off views of release 1.3 are for review only.
-Release 1.2 stays the signed-off release.
+The spare clusters are placed again in the new layout, with every spare
+unused (Section 12), and no metal-only change has been made on it.

@@ -197,6 +197,38 @@ means that the stage was not reached or the figure was not measured.
      - --
      - --
      - --
+   * - 13 release 1.3 metal ECO
+     - d5b20c7
+     - REVISION and STATUS.ALARM on release 1.2's spares, held-wire route,
+       sign-off (failed routing and drc)
+     - +10.8 (func, SS)
+     - 0 (func)
+     - func and shift met (+7.4 at FF)
+     - --
+     - 27 corner-spacing markers (signoff routing)
+     - 12,062
+     - 94,241
+   * - 14 first layout
+     - 0dbc4b0
+     - crossing mend laid out from synthesis, sign-off of layout and
+       timing (rtl failed)
+     - +21.7 (func, SS)
+     - 0 (func)
+     - func and shift met (+14.8 at FF)
+     - 0
+     - 0 (router); signoff drc and routing pass
+     - 11,920
+     - 92,547
+   * - 14 release 2.0
+     - 943b117
+     - synthesis to GDS, full sign-off (SIGNOFF PASS)
+     - +16.1 (func, SS)
+     - 0 (func)
+     - func and shift met (+11.2 at FF)
+     - 0
+     - 0 (router); signoff drc, lvs and routing pass
+     - 12,041
+     - 93,887
 
 From run 08 on, slack is sign-off's, from wires extracted from the routed
 layout, at the slow corner unless named.
@@ -243,8 +275,11 @@ The runs that decided something have a record of their own:
   after the ECO, the release build's sign-off (not passed: corner
   spacing of the new wires), slack before and after, and DRC where the
   wires changed.
+- ``14_crossing_layout.rst``: the register-crossing faults and their bench
+  sweeps, the staging search, the four-state check, the first layout and
+  its failed rtl check, the release 2.0 layout and its sign-off.
 
-The pictures are generated from run 13's final database and GDS (release 1.3).
+The pictures are generated from run 14's final database and GDS (release 2.0).
 ``floorplan.png`` (``make floorplan-png``, ``flow/floorplan_png.py``)
 shows the SRAMs by unit, the sensor with its keep-out, cell density by
 unit and the pins by interface. ``layout.png`` (``make layout-png``,

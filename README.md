@@ -9,226 +9,161 @@ finished tiles as 128-bit RGBA8 beats. It is one flat ASAP7 block with 18
 kit SRAMs and a black-box droop sensor, built for 1,066 MHz at the slow
 corner (SS, 0.63 V, 100 C).
 
-![Floorplan of run 13: SRAMs by unit, sensor keep-out, cell density by unit, pins by interface](runs/floorplan.png)
+![Floorplan of run 14: SRAMs by unit, sensor keep-out, cell density by unit, pins by interface](runs/floorplan.png)
 
-## Release 1.3
+## Release 2.0
 
-Release 1.3 adds the `REVISION` register at 0x024 and a sticky
-`STATUS.ALARM` bit (Interface, Section 4), made in the metal layers alone
-on release 1.2's spare cells. Every cell of release 1.2 keeps its master
-and place, fill and taps included, and only the nets whose pins changed
-were routed again, with every other wire held. Release 1.3 is **not
-signed off**: `make signoff` in a clean clone (release build, run 13)
-gave
+Release 2.0 mends the register crossing, in which a reset of one domain
+could leave a write applied but answered with `apb_pslverr`, or make the
+core perform a write built from an idle APB bus (design review R-13 and
+R-14). The mend changes cells, so release 2.0 is a new layout of the RTL
+from synthesis, in release 1.0's outline and floorplan, and `REVISION`
+reads 0x0000_0200 (Specification, Section 8.3). It carries release 1.3's
+`REVISION` register and `STATUS.ALARM` bit in the RTL. Release 2.0 is **signed off**: on run 14's
+build, `signoff run signoff/rovuma_rast.toml --record` gave
 
 ```
-SIGNOFF FAIL rovuma_rast: 28 passed; failed: routing, drc; not applicable: lock, antenna, rebuilt, levels
+SIGNOFF PASS rovuma_rast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 ```
 
-Every check but two passed, `equiv` against the new synthesis, `frozen`
-against release 1.2's database (ports, pins, pin order, outline, base
-layers and clock tree kept; M7 to M9 and V6 to V9 unchanged) and `faults`
-among them. `routing` and `drc` fail on corner-to-corner spacing markers
-(M2.S.6, M3.S.6, 20 nm) between the ECO's new wires and held wires in the
-north-east corner: the detailed router, which routes the changed nets
-with every other net held as special shapes, does not hold the corner
-rule against those shapes (design review R-12). Both are listed in
-`signoff/pending`. Release 1.2 stays the signed-off release; its rebuild
-from an empty build folder equals run 12 (record 13, section 1).
+(`record` is not applicable in the run that writes `runs/signoff.csv`;
+`frozen` has nothing to compare for a new layout). The project's own
+checks (`make checks-final`) pass all 103 items on the same database,
+`signoff lock` passes, and `signoff/pending` is empty. The `--release`
+bars were not run on release 2.0.
 
-### What changed since 1.2
+### What changed since 1.3
 
-- RTL, specification, interface, model and bench (commit d5b20c7):
-  `REVISION` reads 0x0000_0103 in the APB domain, accesses from 0x028 up
-  and writes to `REVISION` end with `apb_pslverr`, and `STATUS.ALARM` is
-  set at the edge after the alarm register is high and cleared by a
-  write of 1, a new alarm winning over the clear. The specification says
-  how a later metal-only release changes `REVISION`'s bits (Section 8.3).
-  The bench has runs `revision`, `alarm_status` and `throttle_wrap` and
-  three planted faults, all caught.
-- Metal ECO (`flow/metal/`, `make metal`): `flow/eco/patch.py` proves by
-  SAT which register cones differ from release 1.2's netlist;
-  `apply.py` corrects each changed data pin with its old data ORed with
-  (or ANDed with the inverse of) the two cones' difference, maps the
-  logic onto the spare masters with ABC and proves the mapping by SAT,
-  takes the nearest free spares, and puts the new flop on the nearest
-  ungated `clk` leaf and on one of the shortest `clk` chains;
-  `route_held.tcl` routes only the changed nets in a scratch session from
-  the DEF in which every other net is special, splices their wires back,
-  and proves every other wire unchanged (`wire_diff.py`).
-- Releases 1.0 to 1.2 are built from release 1.2's commit in a work tree
-  (`make release-1.2`), since the current RTL is release 1.3's.
-- Spare check: used spares are checked as logic from the ECO's committed
-  list (`flow/metal/used_spares.txt`), the rest as before, and the reach
-  from the unused spares is printed as figures (Specification, Section
-  9.6). `make checks-bad` gains a used spare put back on its tie net and
-  an unused spare with a loaded output.
+- Register crossing (commit 0dbc4b0): the core acknowledges a request
+  that it sees during its reset with a refusal flag and does not perform
+  it, and its acknowledge is no longer cleared by its reset. The APB side
+  takes the answer of a waiting transfer from the core alone, and launches
+  a request only while the master holds the transfer. The bench's
+  `reset_core` and `reset_apb` runs sweep both cases, which failed on the
+  RTL before the mend (25 of 66 writes answered with an error were
+  applied; 20 of 20 APB resets wrote the idle bus's 0x0000_BEEF) and pass
+  after it.
+- `rast_ctu` (commit 943b117): the feature read select comes from
+  `token_bank`, and the equal `item_bank` pair is gone. Synthesis merged
+  the two, and with `token_bank` kept sign-off's `rtl` check could not
+  pair 16 netlist registers with the RTL's (run 14, first layout).
+- Documents: the crossing's behaviour, the core-reset error window, the
+  APB reset timing, the clock range (`clk` period at most the `pclk`
+  period), a stopped `pclk`, the hold register's load, the input rate
+  (`model/staging_bound.py`) and the blend-rate workload (Specification,
+  Sections 4.2, 6.1 and 8; Interface, Sections 2 and 4; Integration Notes,
+  Sections 5 and 7).
+- Four-state check: it has its own sensor model for Icarus, runs in
+  `make checks-final` and `make ci`, and fails its spoiled copy on an
+  unknown `px_valid` (design review R-16).
+- Build: `make signoff` lays the RTL out from scratch (`FLOW_VARIANT`
+  `base`). The metal ECO of release 1.3 (`flow/metal/`,
+  `flow/eco/patch.py`) stays in the tree and runs at release 1.3's commit
+  14cffdb (`make release-1.3`), outside the build and CI.
 
-### The metal ECO
+### The layout
 
-| Figure | Run 13 |
+The table gives the release layout of run 14 (commit 943b117, eight
+threads, an empty build folder).
+
+| Figure | Run 14 |
 |---|---|
-| Changed logic | data pins of `u_apb.apb_prdata[0]`, `[1]`, `[8]` and `u_cdc.apb_rdata[2]` (old OR difference), `u_apb.apb_pslverr` (old AND NOT difference), and the new register `u_regs.alarm_flag` |
-| Mapped patch | 51 gates: NOR2 17, INV 15, NAND2 10, OAI21 8, AOI21 1, proven equal to the new cones |
-| Spares used | 52 in 8 clusters: INV 13, NAND2 10, NOR2 7, AOI21 6, OAI21 6, AOI22 5, OAI22 4, SDFHx1 1; 16 build a smaller gate with inputs joined (a NOR2 from an AOI21 or AOI22, for example) |
-| ALARM flop | `spare_112_flop0`, clock pin on `clknet_leaf_328_clk_regs`, chain 2 between `g_lane[0].u_lane.u_q1.stage_high[2]` and `u_regs.droop_peak[2]` (no added chain wire) |
-| Cells added / removed / moved / resized | 0 / 0 / 0 / 0 (signoff `frozen`) |
-| Nets routed again | 104: 52 new patch nets and 52 whose pins changed; every other wire and via byte for byte release 1.2's |
-| Detailed route | 229, 30, 31, 4, 4, 0 markers on passes 0 to 5, scratch session 18 min at a peak of 7.1 GB (release build) |
-| Masks changed | M1 to M6 and V1 to V5; M7 to M9 and V6 to V9 unchanged |
-| Spares left | 1,656 of 1,708; 114 of 122 clusters complete and unused |
-| Slack, sign-off, ps | func setup SS +10.8, TT +160.1, FF +233.6; hold SS +24.1, TT +15.5, FF +7.4; shift setup SS +255.9 (release 1.2: +10.8, +159.0, +233.8; +24.0, +15.4, +7.3; +256.2) |
-| ALARM flop clock leaf | `clknet_leaf_328_clk_regs`, skew 0.32 to 1.87 ps at the slow corner, the flop its latest sink at 306.9 ps |
-| DRC | 18 windows hold changed shapes; 13 judged by the default seed and seeds 2 to 5, 6 of them with M2.S.6 or M3.S.6 markers; windows 271, 285, 287, 333 and 334 judged by none (unchecked) |
+| Synthesis to GDS | 69 min (detailed route 34 min at 28.5 GB) |
+| Global route | 0 overflow |
+| Detailed route | 19,571, 1,537, 728, 14 and 0 markers on passes 0 to 4 |
+| Fill-stage ECO | nothing to repair (setup +16.1 ps, hold +11.2 ps on the flow's extraction) |
+| Cells | 80,054 at synthesis, 93,887 placed, 12,041 um2 of cells |
+| Spare clusters | 122, farthest point 16.25 um from a complete one |
 
-## Release 1.2 (run 12)
+The first layout of run 14, of commit 0dbc4b0's RTL, met every layout and
+timing check but failed `rtl` (record `runs/14_crossing_layout.rst`,
+section 4), and was replaced.
 
-Release 1.2 is release 1.1's routed database with 122 clusters of spare
-cells, so that a later logic change can be made in the metal layers alone
-(Specification, Section 9.6). They were added in run 12 as a placement
-ECO that moved, resized and removed no cell of release 1.1, and they carry
-no function, so the netlist is release 1.1's. Every layout of the block
-now keeps release 1.0's outline, which the top level has. The release is
-**signed off**: on run 12's build, `signoff run signoff/rovuma_rast.toml`
-and `signoff run signoff/rovuma_rast.toml --release` both gave
+## Earlier releases
 
-```
-SIGNOFF PASS rovuma_rast: 31 passed; not applicable: antenna, rebuilt, levels
-```
-
-with the `[frozen]` check against release 1.1's database (ports, pins,
-pin order, outline, placement and clock tree kept; the 122 spare flops are
-listed under `except`, because the check counts every added flop as a
-change of the tree although their clock pins are tied), setup and hold in both
-modes at SS, TT and FF, and the planted-fault check. The project's own
-checks (`make checks-final`, now with the spare check) all pass on the
-same database, `signoff lock` passes, and `signoff/pending` is empty.
-
-### What changed from 1.1 to 1.2
-
-- Spare cells: `flow/spares.tcl` plans and inserts the clusters, on a
-  14 um checkerboard with extra clusters where rows beside macros are out
-  of reach and one at each control hot spot. `flow/eco/add_spares.tcl`
-  adds them to release 1.1's database (`make spares`), and
-  `flow/place_spares.tcl` adds them to every fresh layout after global
-  placement.
-- Outline: `flow/outline.mk` holds the die and core, which every layout
-  reads. `flow/core_size.tcl` only checks the starting utilization
-  against a ceiling of 0.54, and the 1.1 netlist starts at 0.530.
-- Checks: `checks/spare_check.tcl` (clusters complete, inputs tied,
-  outputs open, off the chains and the clock tree, out of the keep-out,
-  every point within 20 um of a cluster), in `make checks-final`, with
-  `make bad-spares` and `make bad-core-size`. The floorplan, scan-shift
-  and CI checks leave the tied spare flops out.
-- Bench: a gate bench (`tb/rast_tb_gate_bind.sv`, sign-off's
-  `[[extra_bench]]`) fails a run when a lane clock gate passes an edge
-  while every lane is idle. It catches mutant #92, and mutants #7 and #22
-  are shown to be equivalent (design review, section 5).
-- Trace: `flow/eco/trace_slack.tcl` (`make trace-spares`,
-  `make trace-hold-demo`) traces an ECO's slack changes to paths and
-  rerouted wires.
-
-### The spare ECO of release 1.2
-
-| Figure | Run 12 |
-|---|---|
-| Clusters | 122: 77 on the grid, 38 at rows out of the grid's reach, 7 at hot spots |
-| Spare cells | 1,830 (1.94% of the 94,241 cells other than fill and taps): NAND2 244, INV 244, and 122 each of NOR2, AOI21, OAI21, AOI22, OAI22, AO22, XOR2, XNOR2, BUFx4f, SDFHx1 (LVT) and TIELO |
-| Farthest point from a complete cluster | 16.34 um, against 20 um |
-| Cells added / removed / moved / resized | 1,830 / 0 / 0 / 0 (signoff `frozen`) |
-| Nets routed again | 494, of which 122 new tie nets |
-| Detailed route | 684, 517, 513, 55, 1, 1, 0 markers on passes 0 to 6, 22 min, 28.4 GB |
-| Cost | 233 um2, +0.0075 starting utilization, leakage +0.52 uW at TT |
-| Setup, func, SS | +10.8 ps before and after (-0.02 ps) |
-| Hold, func, FF | +7.3 ps before, +7.4 ps after |
-
-No worst slack of either mode at any corner moved by 2 ps. The endpoints
-that moved more were traced to wires that the router moved around the new
-cells (record `runs/12_spare_cells.rst`, section 5).
+- **1.3** (run 13, commit 14cffdb) is release 1.2's database with
+  `REVISION` and `STATUS.ALARM` made in the metal layers on its spare
+  cells. It is **not signed off**: its new wires break the corner-to-corner
+  rules M2.S.6 and M3.S.6 beside held wires (design review R-12), and it
+  has the crossing faults that release 2.0 mends.
+- **1.2** (run 12, commit 1a0fd6c) is release 1.1's database with 122
+  clusters of spare cells, **signed off** (`SIGNOFF PASS`, also at
+  `--release`); it has the crossing faults and no `REVISION` register.
+- **1.1** (run 11) is release 1.0 with the `DROOP_PEAK` register as a
+  functional ECO, and **1.0** (run 10) the first layout at RTL freeze.
 
 ## Targets and results
 
 The table gives the specification's targets and the figures of release
-1.3, run 13. Sign-off figures come from `signoff run
-signoff/rovuma_rast.toml` in the release build of run 13, own checks from
-its `make checks-final`, and the timing model from its `make handoff`.
+2.0, run 14. Sign-off figures come from `signoff run
+signoff/rovuma_rast.toml --record` on run 14's build, own checks from its
+`make checks-final`, and the timing model from its `make handoff`.
 
-| Target | Specification | Run 13 | Source |
+| Target | Specification | Run 14 | Source |
 |---|---|---|---|
-| Clock, setup | 938 ps at SS, 5% OCV, 28 ps uncertainty | WNS +10.8 ps at SS, +160.1 ps at TT, +233.6 ps at FF (func); shift +255.9 ps at SS; TNS 0 | signoff slack |
-| Hold, func and shift | not negative at every corner | +24.1 ps at SS, +15.5 ps at TT, +7.4 ps at FF | signoff slack |
+| Clock, setup | 938 ps at SS, 5% OCV, 28 ps uncertainty | WNS +16.1 ps at SS, +165.1 ps at TT, +234.7 ps at FF (func); shift +252.4 ps at SS; TNS 0 | signoff slack |
+| Hold, func and shift | not negative at every corner | +44.6 ps at SS, +27.2 ps at TT, +11.2 ps at FF | signoff slack |
 | Blend rate | at least 90% of `LANES` blends per cycle | 98% | signoff bench |
 | Alarm to closed lane gates | at most 4 cycles | 2 cycles | signoff bench |
-| Outline | release 1.0's die and core, die at most 31,800 um2, starting utilization at most 0.54 | die 202.9 x 156.6 um (31,779 um2), release 1.2's | signoff goals, frozen |
-| Spare cells | 1% to 2% of cells; after a metal ECO, spares left and reach reported | 1,656 of 1,708 spare gates and flops unused, 114 of 122 clusters complete; farthest point from one 50.10 um | spare check |
-| SLVT share | at most 28% of cells | 9.0% (8,492 of 94,241 cells) | SLVT share check |
-| Size | 100,000 cells at most | 80,932 at synthesis, 94,241 placed | signoff size |
+| Outline | release 1.0's die and core, die at most 31,800 um2, starting utilization at most 0.54 | die 202.9 x 156.6 um (31,779 um2), starting utilization 0.521 | signoff goals, floorplan check |
+| Spare cells | 1% to 2% of cells, every point within 20 um of a cluster | 1,830 cells in 122 clusters, all unused; farthest point 16.25 um | spare check |
+| SLVT share | at most 28% of cells | 10.3% (9,675 of 93,887 cells) | SLVT share check |
+| Size | 100,000 cells at most | 80,054 at synthesis, 93,887 placed | signoff size |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 | signoff mutants |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.1% of branches | signoff coverage |
 | Gate-level simulation | every run, random and all-ones starts | 24 of 24 items pass | signoff gatesim |
-| Static IR drop | at most 2% on VDD, VSS, VDDA | VSS 1.487% (10.4 mV, at the sensor), at 79.86 mW | signoff ir |
+| Four-state simulation | no control output unknown after reset | 9 of 9 outputs, 0 unknown samples | four-state check |
+| Static IR drop | at most 2% on VDD, VSS, VDDA | VSS 1.491% (10.4 mV, at the sensor), VDD 1.122%, VDDA 0.299%, at 80.10 mW | signoff ir |
 | Electrical | Liberty's limits, buffered ports | met, every port buffered | signoff electrical |
-| Clock slew | 60 ps at TT | 22.0 ps | signoff clocks |
+| Clock slew | 60 ps at TT | 21.7 ps | signoff clocks |
 | Sensor keep-out | no cell within 2 um, no block routing below M5 over it | 0 cells, 0 nets | keep-out check |
-| M7 share | one track in three free, block shapes 0.032 um | no shape on a reserved track, all 0.032 um; 14.8% of block tracks | M7 share check |
+| M7 share | one track in three free, block shapes 0.032 um | no shape on a reserved track; 14.6% of block tracks | M7 share check |
 | Quiet rail | VDDA apart from VDD and VSS, own bump | 0 shapes touching, 1 VDDA pin on M9 | quiet-rail check |
-| DRC, LVS, routing | no marker | **not met**: 27 corner-spacing markers (routing), 7 M3.S.6 markers in the default DRC windows; LVS passes | signoff drc, lvs, routing |
-| Scan | nine chains, clk chains within one flop | clk chains of 1,272 and 1,273 (the ALARM flop on chain 2), pclk chain of 97, 0 wrong bits through every chain | floorplan check, scan shift check |
-| Timing model | within +2 / -10 ps of flat at every port | -0.8 to -6.1 ps at SS, TT and FF (48 of 48 rows pass) | `make handoff`, model check |
+| DRC, LVS, routing | no marker | 0 markers; LVS passes | signoff drc, lvs, routing |
+| Scan | nine chains, clk chains within one flop | clk chains of 1,273 and 1,274, pclk chain of 97, 0 wrong bits through every chain | floorplan check, scan shift check |
+| Timing model | within +2 / -10 ps of flat at every port | views written by `make handoff` (run 14); the model-to-flat comparison was not run on release 2.0 | `make handoff`, model check |
 
 ## What is closed and what is open
 
-Closed in 1.3 (design review, sections 4 and 6):
+Closed in 2.0 (design review, section 7):
 
-- **Register change** (CH-2, CH-3). `REVISION` and `STATUS.ALARM` are in
-  the RTL, the model and the bench, and the planted faults are caught;
-  the layout's netlist equals the new synthesis (signoff `equiv`).
-- **Metal-only patch** (R-9). No cell was added, removed, moved or
-  resized, and the base layers and M7 to M9 are release 1.2's (signoff
-  `frozen`).
-- **Untouched wires held** (R-9). Only the 104 nets whose pins changed
-  were routed again, and every other wire and via, clock nets and tie
-  nets included, is byte for byte release 1.2's (`flow/metal/wire_diff.py`,
-  `make trace-metal`: 0 untouched nets routed again).
-- **Spare check after a metal ECO** (R-10). Used spares are checked as
-  logic from the committed list, and the rest as before.
-- **Release 1.2 from an empty build folder** (R-11). Its databases equal
-  run 12's byte for byte (record 13, section 1).
-- **Excerpts from the code they describe** (R-8). Run 13's own-check
-  excerpt comes from the release build's `make checks-final`.
+- **Register crossing around a reset of one domain** (R-13, R-14, DR-7).
+  A write answered with `apb_pslverr` is never applied, and a transfer
+  that the master drops raises no request; the bench's sweeps of both
+  cases pass, and failed before the mend.
+- **Corner spacing of release 1.3's new wires** (R-12). Release 2.0 is a
+  new layout with no held wires, and `routing` and `drc` pass.
+- **Four-state check** (R-16). It compiles, passes, runs in `make
+  checks-final` and `make ci`, and fails its spoiled copy on an unknown
+  output.
 
 Open:
 
-- **Corner spacing of the new wires (release 1.3 not signed off).** In the
-  scratch session the held nets are special, and the detailed router does
-  not hold new wires to the corner-to-corner rules (M2.S.6, M3.S.6, 20 nm,
-  LEF58_CORNERSPACING) against special shapes; a spacing rule of twice
-  the minimum on the routed nets did not change that. Sign-off's
-  `routing` check finds 27 corner-spacing markers, each between a new or
-  changed net and a neighbour, and its DRC finds M2.S.6 and M3.S.6 markers
-  in 6 of the 12 ECO windows that seeds 2 to 5 judged. Routing the
-  changed nets with the held nets as ordinary wires without guides, so
-  that the router sees every rule, was tried once: the router then built
-  its data for the whole die, grew to 28 GB beside a sign-off run and was
-  killed by the kernel, so its result is not known.
-  Next: route in a session cut to the ECO's region with the held nets as
-  ordinary wires, or repair the markers with the neighbours listed and
-  routed again.
-- **DRC windows left unchecked.** Of the 18 windows that hold the ECO's
-  changed shapes, 5 (271, 285, 287, 333 and 334) were judged by no seed (record 13,
-  section 9).
+- **Core clock slower than `pclk`** (R-15). With `clk` at 11 to 16 ns and
+  `pclk` at 5 ns, a core-register read cut by an APB reset can leave its
+  data for the next read. The specification limits the `clk` period to
+  the `pclk` period, and the bench runs only the nominal periods.
+- **Coverage of the new branch.** The launch state's refusal when the core
+  reset begins while a transfer waits for the crossing (`rast_apb`,
+  lines 144 to 146) is reached by no bench run (coverage, run 14).
+- **The four-state bench** gives up silently when a transfer does not
+  complete within 100 or 200 cycles; it checks the outputs, not the
+  transfers.
+- **The `rtl` check and merged registers.** Sign-off's `rtl` check failed
+  on a synthesis in which Yosys kept `token_bank` of two equal register
+  pairs, and passed once the RTL held one pair (record 14, section 4); why
+  it pairs one keeper and not the other was not found.
 - **Gate bench at a release.** Sign-off counts an extra bench only
   outside a release, so at `--release` mutant #92 is a survivor (control
   19 of 20 in run 12, above the bar of 14); the throttle-wrap bench is
   also outside a release's count.
-- **Reach after the ECO.** The patch took 8 clusters in the north-east
-  corner, where the farthest point from a complete unused cluster is now
-  50.10 um; the check reports it as a figure, since a metal-only
-  release cannot add spares.
-- **Margins and estimates.** VSS drop at the sensor is 10.4 of 14 mV. The
-  kit SRAMs have typical views only, so SRAM timing at the slow and fast
-  corners and all SRAM power figures are estimates. The timing models
-  carry 4 ps of pessimism on every arc (integration notes, Section 11.2).
+- **No clean-clone build of 2.0.** Release 2.0 was built and signed off in
+  the working checkout from an empty build folder on a new machine (run
+  14), not in a clean clone.
+- **Margins and estimates.** The kit SRAMs have typical views only, so
+  SRAM timing at the slow and fast corners and all SRAM power figures are
+  estimates. The timing models carry 4 ps of pessimism on every arc
+  (integration notes, Section 11.2).
 
 ## Tools
 
@@ -246,83 +181,74 @@ make ci
 It runs the model's tests, `signoff run signoff/rovuma_rast.toml --only
 lock,design,bench,coverage,mutants`, the flow from synthesis to global
 placement with its constraint, macro and supply checks, `signoff run
---early` on the placed database, and the floorplan and scan check. The
-flow half starts first, and the checks after placement run side by side.
-On a clean clone of commit 31ca4ef with an empty HOME it passed in 18 min
-13 s (run 13) with no other job on the machine, close to the 20 minute
-bound: the mutant runs take most of it, since the bench now has the
-longer `alarm_status`, `revision` and `throttle_wrap` tests (run 12's CI
-took 7 min 38 s). The CI placement lays out the current RTL from scratch
-in the released outline, with the spare clusters, and leaves out the
-timing-driven passes, so its slack is not the release's.
+--early` on the placed database, the floorplan and scan check, and the
+four-state simulation of the RTL (`make ci-four-state`). The flow half
+starts first, and the checks after placement run side by side. On a clean clone of commit 943b117 with an empty HOME,
+`.ci/run` passed in 45 min 28 s (run 14) with four threads for its
+function and early sign-off checks, beside the release layout and its
+sign-off; its time on an idle machine with the default twelve threads was
+not measured (run 13: 18 min 13 s).
+The CI placement lays out the current RTL from scratch in the released
+outline, with the spare clusters, and leaves out the timing-driven
+passes, so its slack is not the release's.
 
 ## Rebuild and hand-off
 
-`make signoff` builds release 1.3 from a clean checkout. It checks out
-release 1.2's commit 1a0fd6c in a work tree under `build/release-1.2` and
-runs `make final` there at eight threads, which builds release 1.0 from
-its own commit 365282f, applies release 1.1's functional ECO and adds
-release 1.2's spare clusters (2 h 57 min from an empty build folder in run
-13). It then synthesizes the current RTL (`make metal-synth`) and applies
-the metal ECO (`make metal`: `metal-compare`, `metal-apply`, `metal-route`
-and `metal-wires` in `flow/metal/metal.mk`, then the final views), which
-is redone only when the content of its inputs changes
-(`metal_inputs.sha256`), and checks that the ECO's list of used spares
-equals the committed `flow/metal/used_spares.txt` (`make used-spares`
-renews it). `make signoff` then checks that the sign-off feed points equal
-the bump map, writes the sign-off views of the kit SRAMs (`make
-macro-views`: the kit's Liberty without its placeholder power, so that
-each SRAM counts once, with the specification's 3 or 2 mW), runs `signoff
-run signoff/rovuma_rast.toml` into `build/signoff/rovuma_rast`, and the
+`make signoff` builds release 2.0 from a clean checkout: synthesis, the
+floorplan check of the starting utilization (`flow/core_size.tcl`),
+floorplan, placement with the spare clusters after global placement
+(`flow/place_spares.tcl`), the clock tree, routing and the final views,
+at eight threads, in `build/flow/results/asap7/rovuma_rast/base/`. The
+fill stage's hook (`flow/post_route_eco.tcl`) is the layout's timing ECO.
+It measures the routed wires and repairs what misses its margins (setup
+5 ps, hold 5 ps, slew, capacitance, scan port buffers, clock pin slew);
+only new and resized cells move, and only their nets are routed again, in
+a process of its own (`flow/eco_route.tcl`) that must end with no marker.
+`make signoff` then checks that the sign-off feed points equal the bump
+map, writes the sign-off views of the kit SRAMs (`make macro-views`: the
+kit's Liberty without its placeholder power, so that each SRAM counts
+once, with the specification's 3 or 2 mW), runs `signoff run
+signoff/rovuma_rast.toml` into `build/signoff/rovuma_rast`, and the
 project's own checks of the routed layout (`make checks-final`: floorplan
 and scan chains, sensor keep-out, M7 share, quiet rail, SLVT share, scan
-shift through every chain, spare cells with the used-spare list). `make
-checks-bad` shows each own check failing on a spoiled copy, and `make
-bad-metal-patch` and `make bad-metal-route` show the ECO's own proofs
-failing on a spoiled mapping and on a moved held wire.
+shift through every chain, spare cells, and a four-state simulation of the
+RTL in Icarus in which no control output is unknown after reset). `make
+checks-bad` shows each own check failing on a spoiled copy (for the
+four-state check, a drain whose buffer-full flags are left out of reset,
+so that `px_valid` stays unknown).
 
-Each release stays buildable by one command:
+Each earlier release stays buildable by one command, in a work tree of
+its commit under `build/`:
 
-| Release | Command | Database |
-|---|---|---|
-| 1.0 | `make release-1.0` | `build/release-1.2/build/base-1.0/build/flow/results/asap7/rovuma_rast/base/6_final.odb` |
-| 1.1 | `make release-1.1` | `build/release-1.2/build/flow/results/asap7/rovuma_rast/eco/6_final.odb` |
-| 1.2 | `make release-1.2` (`make release-1.2-signoff` signs it off in its work tree) | `build/release-1.2/build/flow/results/asap7/rovuma_rast/spare/6_final.odb` |
-| 1.3 | `make metal` (`make signoff` signs it off) | `build/flow/results/asap7/rovuma_rast/metal/6_final.odb` |
+| Release | Commit | Command | Database |
+|---|---|---|---|
+| 1.0 | 365282f (through 1a0fd6c) | `make release-1.0` | `build/release-1.2/build/base-1.0/build/flow/results/asap7/rovuma_rast/base/6_final.odb` |
+| 1.1 | 1a0fd6c | `make release-1.1` | `build/release-1.2/build/flow/results/asap7/rovuma_rast/eco/6_final.odb` |
+| 1.2 | 1a0fd6c | `make release-1.2` (`make release-1.2-signoff` signs it off) | `build/release-1.2/build/flow/results/asap7/rovuma_rast/spare/6_final.odb` |
+| 1.3 | 14cffdb | `make release-1.3` (`make release-1.3-signoff`) | `build/release-1.3/build/flow/results/asap7/rovuma_rast/metal/6_final.odb` |
+| 2.0 | this tree | `make final` (`make signoff`) | `build/flow/results/asap7/rovuma_rast/base/6_final.odb` |
 
-`make trace-metal` traces the ECO's slack changes to paths and wires
-(`flow/eco/trace_slack.tcl`), `make metal-clock-leaf` reports the clock
-leaf that the new flop joined, and `make metal-drc-seeds
-metal-drc-windows` runs sign-off's DRC with four more seeds and lists the
-windows that hold the ECO's changed shapes. The earlier ECOs' traces and
-the fill stage's hold demonstration run in release 1.2's tree (`make
-trace-spares`, `make eco-hold-demo`, `make trace-hold-demo`). A layout of
-the current RTL from scratch is `make route FLOW_VARIANT=fresh`; it keeps
-the released outline and gets the spare clusters after global placement.
+Release 1.3's tree builds releases 1.0 to 1.2 again in its own build
+folder, about three hours from empty (run 13). The earlier ECOs' traces
+run in their trees (`make trace-spares`, `make eco-hold-demo`, `make
+trace-hold-demo` at 1a0fd6c, `make trace-metal` at 14cffdb).
 
-The fill stage's hook (`flow/post_route_eco.tcl`) is the timing ECO of a
-fresh layout. It measures the routed wires, and repairs what misses its
-margins (setup 5 ps, hold 5 ps, slew, capacitance, scan port buffers,
-clock pin slew). Only new and resized cells move, only their nets are
-routed again, and the route runs in a process of its own
-(`flow/eco_route.tcl`), which must end with no marker.
-
-`make handoff` then writes the hand-off views of release 1.3 into
+`make handoff` then writes the hand-off views of release 2.0 into
 `build/handoff/` with a manifest (GDS, LEF abstract, late and early
 Liberty models per corner, each written in a session of its own,
 netlists with and without supplies, SPEF, stand-alone SDC per mode,
 sensor views and their reports), and `make floorplan-png layout-png`
 draws the pictures in `runs/`. `doc/integration.rst` gives the top level
-what it needs to place, connect, supply and time the block, the register
-map change, the used spares, the changed masks and the spares left
-(Section 13).
+what it needs to place, connect, supply and time the block, and the
+register behaviour that changed (Section 13).
 
 ## RTL freeze
 
-The RTL was frozen at commit 91b79cc for release 1.0. Two changes were
-made since, each because the specification added registers, and each is
-applied to the layout only as an ECO: `DROOP_PEAK` for release 1.1 (commit
-2957192), and `REVISION` with `STATUS.ALARM` for release 1.3 (commit
-d5b20c7), made in metal only. Release 1.2 changes no RTL. A later RTL
-change needs a reason from a report, a review finding or a failing test,
-named in its commit message.
+The RTL was frozen at commit 91b79cc for release 1.0. The changes since
+each have a reason in their commit: `DROOP_PEAK` for release 1.1 (commit
+2957192) and `REVISION` with `STATUS.ALARM` for release 1.3 (commit
+d5b20c7), each added by the specification and applied as an ECO, and for
+release 2.0 the register-crossing mend (commit 0dbc4b0, failing bench
+cases) and the merged `item_bank` pair (commit 943b117, the `rtl` check's
+report), laid out from scratch. A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit message.
