@@ -327,6 +327,29 @@ def case_saddle(generator):
     return beats
 
 
+# Gaussians with a negative term whose rounded-up FP8 product is exactly 484
+# at some leader pixels: 484 is the first product above the largest FP8
+# value, 480, so the term saturates and forces those pixels to pass. Each
+# sits in a tile of its own, and in each the mini-tiles that only such a
+# pixel marks hold pixels that blend. Fields: mean_x, mean_y, a, b, c,
+# opacity, sharp.
+SATURATION_GAUSSIANS = (
+    (-5.0, 4.75, 2.75, -4.0, -176.0, 0.9, 1),   # c dy dy, first product 176 x 2.75
+    (-3.0, -3.5, -4.0, 0.6875, 22.0, 0.5, 0),   # a dx dx, second product 44 x 11
+    (-3.0, 15.0, 0.5, -44.0, 0.0, 0.02, 1),     # b dx dy, first product 44 x 11
+    (7.5, 1.5, 2.0, -11.0, 2.75, 0.5, 1),       # b dx dy, second product 44 x 11
+)
+
+
+def case_saturation(generator):
+    beats = []
+    for mean_x, mean_y, a, b, c, opacity, sharp in SATURATION_GAUSSIANS:
+        fields = gaussian(generator, mean_x, mean_y, 2.0, 2.0, opacity, angle=0.0, box=(0, 15, 0, 15), sharp=sharp)
+        fields.update(a=fp16.from_float(a), b=fp16.from_float(b), c=fp16.from_float(c))
+        beats += tile_beats(*tile_position(generator), [fields])
+    return beats
+
+
 def case_medium(generator, tiles):
     beats = []
     for _ in range(tiles):
@@ -381,6 +404,7 @@ CASES = (
     ("alarm", 21, lambda generator: case_medium(generator, 3)),
     ("random", 22, case_random),
     ("saddle", 23, case_saddle),
+    ("saturation", 24, case_saturation),
 )
 
 

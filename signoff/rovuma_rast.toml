@@ -158,6 +158,13 @@ name  = "alarm_set_late"
 patch = "tb/faults/alarm_set_late.patch"
 fails = "bench:run/test=alarm,alarm_status"
 
+# The bench must catch an FP8 product of exactly 484 that is not saturated,
+# so a rounded-up negative term wraps to 0 (Specification, Section 5.3).
+[[fault]]
+name  = "fp8_saturation_bound"
+patch = "tb/faults/fp8_saturation_bound.patch"
+fails = "bench:run/test=review"
+
 # =============================================================================
 # Gate bench
 # =============================================================================

@@ -2766,6 +2766,7 @@ module rovuma_rast_tb;
     play_case("onelane", 100, 90, 2, 20, 80);
     play_case("random", 60, 70, 3, 10, 100);
     play_case("saddle", 100, 100);
+    play_case("saturation", 100, 100);
   endtask
 
   // ===========================================================================
