@@ -89,9 +89,12 @@ core-domain register ends with ``apb_pslverr`` high after no wait state.
 A core-domain transfer that is waiting on the core when the core reset
 begins, or whose request reaches the core during the reset, ends the same
 way after its wait states, unless the core had already taken it, in which
-case it completes normally. A read returns the value at the moment the
-core takes the request. A transfer may start in the cycle after the
-previous one ends.
+case it completes normally. A read returns the value that the register
+holds in the ``clk`` cycle in which the core takes the request: a change
+at the edge that ends that cycle, or later, is not in the read data, even
+though the transfer ends cycles later. The core takes a read in the same
+cycle as it would take a write started from the same phase of the two
+clocks. A transfer may start in the cycle after the previous one ends.
 
 =========  ==================  ======  ======  ============  ================================================
 Address    Name                Domain  Access  Reset         Fields

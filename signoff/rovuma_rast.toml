@@ -165,6 +165,13 @@ name  = "fp8_saturation_bound"
 patch = "tb/faults/fp8_saturation_bound.patch"
 fails = "bench:run/test=review"
 
+# The bench must catch read data that follows the register after the core
+# has taken the read (Interface, Section 4).
+[[fault]]
+name  = "read_hold_tracks"
+patch = "tb/faults/read_hold_tracks.patch"
+fails = "bench:run/test=droop_peak"
+
 # =============================================================================
 # Gate bench
 # =============================================================================

@@ -94,6 +94,11 @@ module rovuma_rast_tb;
   localparam int unsigned PEAK_TIMED_HITS   = 3;
   localparam int unsigned PEAK_RANDOM_STEPS = 240;
 
+  // Timed reads place a code this many cycles after the read's core cycle,
+  // more than one clk and less than two pclk cycles before the core's
+  // acknowledge can reach the APB side at the nominal periods.
+  localparam int unsigned PEAK_LATE_READ_OFFSET = 6;
+
   // alarm_status run, at an alarm threshold of 36. The calibration write
   // lowers the threshold from 37, so it shows at the sensor pins.
   localparam logic [31:0] ALARM_CONFIG_ON     = 32'h0000_2401;
@@ -1237,6 +1242,51 @@ module rovuma_rast_tb;
     alarm_timed = 1'b0;
   endtask
 
+  // A DROOP_PEAK read in a predicted core cycle, with pm_droop_code at code
+  // for the one cycle that lies offset cycles from it and at 0 otherwise.
+  // Reads and writes are taken by the core in the same cycle from anchors
+  // of the same phase, so the calibration of timed writes holds. The read
+  // returns the register's value in its core cycle (Interface, Section 4),
+  // which a code in an earlier cycle has already raised and a code in that
+  // cycle or later has not.
+  task automatic timed_read(input int unsigned code, input int offset, input logic [5:0] expected);
+    longint      anchor_cycle;
+    longint      read_cycle;
+    longint      pulse_cycle;
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+
+    find_anchor(1'b1, anchor_cycle);
+    read_cycle  = anchor_cycle + anchor_write_offset;
+    pulse_cycle = read_cycle + longint'(offset) - longint'(droop_latency);
+    if (pulse_cycle <= cycle + 1) begin
+      bench_fail($sformatf("timed read: the droop pulse for cycle %0d cannot be set from cycle %0d", pulse_cycle, cycle));
+    end
+    pulse_done = 1'b0;
+    fork
+      droop_pulse(pulse_cycle, code, 0);
+    join_none
+
+    apb_transfer(1'b0, ADDR_DROOP_PEAK, '0, rdata, error, aborted);
+    if (error || aborted) begin
+      bench_fail($sformatf("timed read of DROOP_PEAK: pslverr %b, aborted %b", error, aborted));
+    end
+    if (apb_done_cycle - anchor_cycle != anchor_done_offset) begin
+      bench_fail($sformatf("timed read of DROOP_PEAK ended %0d cycles after its anchor, the calibration %0d",
+                           apb_done_cycle - anchor_cycle, anchor_done_offset));
+    end
+    if (read_cycle + longint'(offset) >= apb_done_cycle) begin
+      bench_fail($sformatf("timed read: the code's cycle %0d is not before the transfer's end in cycle %0d",
+                           read_cycle + longint'(offset), apb_done_cycle));
+    end
+    wait (pulse_done);
+    if (rdata !== 32'(expected)) begin
+      bench_fail($sformatf("timed DROOP_PEAK read with code %0d %0d cycles from its core cycle read %h, expected %0d",
+                           code, offset, rdata, expected));
+    end
+  endtask
+
   // ===========================================================================
   // Cases
   // ===========================================================================
@@ -2226,7 +2276,9 @@ module rovuma_rast_tb;
     logic [11:0] aliases [6];
     logic [31:0] step_random;
     int unsigned reads;
+    int          read_offsets [4];
 
+    read_offsets = '{-1, 0, 1, int'(PEAK_LATE_READ_OFFSET)};
     patterns = '{32'hFFFF_FFFF, 32'hFFFF_FFC0, 32'hAAAA_AAAA, 32'h5555_5555};
     aliases  = '{12'h060, 12'h0A0, 12'h120, 12'h220, 12'h420, 12'h820};
 
@@ -2337,6 +2389,15 @@ module rovuma_rast_tb;
     if (same_cycle_hits != PEAK_TIMED_HITS) begin
       bench_fail($sformatf("%0d DROOP_PEAK writes met a higher code in their own cycle, the test places %0d",
                            same_cycle_hits, PEAK_TIMED_HITS));
+    end
+
+    // Reads that meet a code one cycle before their own core cycle, in it,
+    // one cycle after it and late in the transfer: each returns the value of
+    // its core cycle, and the code is recorded after it
+    foreach (read_offsets[i]) begin
+      apb_write(ADDR_DROOP_PEAK, 32'd0);
+      timed_read(37, read_offsets[i], read_offsets[i] < 0 ? 6'd37 : 6'd0);
+      check_peak(37);
     end
 
     // The enable counts from the cycle after its CONFIG write
