@@ -594,3 +594,50 @@ of the RTL (record ``runs/14_crossing_layout.rst``).
      - ``make check-four-state``, ``make bad-four-state``
      - closed (run 14)
 
+
+8. Findings after release 2.0
+=============================
+
+Two one-line faults in the RTL passed every CI run of release 2.0. The
+RTL is unchanged; each finding is answered with a test and kept as a
+planted fault that sign-off's ``faults`` check applies (record
+``runs/15_bench_faults.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - ID
+     - Case
+     - Severity
+     - Change
+     - Covered by
+     - Status
+   * - R-17
+     - ``rast_fp8_mul`` with the low-product saturation bound at 121
+       instead of 120: the FP8 product 484 (significand 121 at the top
+       exponent) is not saturated, and a rounded-up step wraps to 0, so
+       a negative term whose step is exactly 484 no longer forces its
+       pixel to pass. No case had such a step.
+     - medium
+     - Case ``saturation``: four Gaussians, each in its own tile, reach
+       484 in the first and the second product of a square term and of
+       the cross term, where the forced pass alone marks a mini-tile
+       with blending pixels (Specification, Section 5.3).
+     - ``test=review``; planted fault ``fp8_saturation_bound``;
+       ``tests/model/test_cases.py``
+     - closed (run 15)
+   * - R-18
+     - ``rast_cdc`` loading the read data while ``core_access`` is low
+       instead of high: a read returns the register's value from late in
+       the transfer, not from the cycle in which the core took it. The
+       bench's references accepted any cycle of the transfer, and no test
+       changed a register between the core's access and the end of the
+       transfer.
+     - medium
+     - Timed ``DROOP_PEAK`` reads with a one-cycle code one cycle before
+       the read's core cycle, in it, one cycle after it and six cycles
+       after it; only the first is in the read data (Interface,
+       Section 4).
+     - ``test=droop_peak``; planted fault ``read_hold_tracks``
+     - closed (run 15)

@@ -229,6 +229,16 @@ means that the stage was not reached or the figure was not measured.
      - 0 (router); signoff drc, lvs and routing pass
      - 12,041
      - 93,887
+   * - 15 release 2.0, new bench
+     - 943b117 (bench 0b37bb6)
+     - synthesis to GDS, full sign-off (SIGNOFF PASS, record passes)
+     - +16.1 (func, SS)
+     - 0 (func)
+     - func and shift met (+11.2 at FF)
+     - 0
+     - 0 (router); signoff drc, lvs and routing pass
+     - 12,041
+     - 93,887
 
 From run 08 on, slack is sign-off's, from wires extracted from the routed
 layout, at the slow corner unless named.
@@ -278,6 +288,9 @@ The runs that decided something have a record of their own:
 - ``14_crossing_layout.rst``: the register-crossing faults and their bench
   sweeps, the staging search, the four-state check, the first layout and
   its failed rtl check, the release 2.0 layout and its sign-off.
+- ``15_bench_faults.rst``: two faults that passed every CI run, the
+  saturation case and the timed reads that catch them, and release 2.0
+  signed off again with the new bench, every recorded figure equal.
 
 The pictures are generated from run 14's final database and GDS (release 2.0).
 ``floorplan.png`` (``make floorplan-png``, ``flow/floorplan_png.py``)

@@ -32,6 +32,34 @@ checks (`make checks-final`) pass all 103 items on the same database,
 `signoff lock` passes, and `signoff/pending` is empty. The `--release`
 bars were not run on release 2.0.
 
+Run 15 built the same RTL again with the bench of the next section, from
+an empty build folder on a new machine, and `make signoff` gave
+
+```
+SIGNOFF PASS rovuma_rast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+```
+
+with `record` passing: every figure recorded by run 14 came out equal,
+and `make checks-final` passed 103 of 103 items again (record
+`runs/15_bench_faults.rst`).
+
+### Tests added after 2.0 (run 15)
+
+Two one-line faults in the RTL passed every CI run of release 2.0. Each
+now has a test that fails on it, and each is kept as a planted fault in
+sign-off's `faults` check (design review R-17 and R-18). The RTL is
+unchanged.
+
+- FP8 saturation at 484 (`fp8_saturation_bound`): case `saturation`,
+  played in both review runs, has four Gaussians whose rounded-up
+  negative term meets an FP8 product of exactly 484, just above the
+  largest value 480, in each product of a square term and of the cross
+  term. Not saturating it changes output beats and the blend count.
+- Read timing of the crossing (`read_hold_tracks`): the `droop_peak` run
+  reads `DROOP_PEAK` with a one-cycle code one cycle before the read's
+  core cycle, in it, one cycle after and six cycles after, and only the
+  first may be in the read data (Interface, Section 4).
+
 ### What changed since 1.3
 
 - Register crossing (commit 0dbc4b0): the core acknowledges a request
@@ -95,11 +123,12 @@ section 4), and was replaced.
 ## Targets and results
 
 The table gives the specification's targets and the figures of release
-2.0, run 14. Sign-off figures come from `signoff run
-signoff/rovuma_rast.toml --record` on run 14's build, own checks from its
-`make checks-final`, and the timing model from its `make handoff`.
+2.0 from run 15, which equal run 14's but for branch coverage. Sign-off
+figures come from `make signoff` on run 15's build (`signoff run
+signoff/rovuma_rast.toml`), own checks from its `make checks-final`, and
+the timing model from run 14's `make handoff`.
 
-| Target | Specification | Run 14 | Source |
+| Target | Specification | Run 15 | Source |
 |---|---|---|---|
 | Clock, setup | 938 ps at SS, 5% OCV, 28 ps uncertainty | WNS +16.1 ps at SS, +165.1 ps at TT, +234.7 ps at FF (func); shift +252.4 ps at SS; TNS 0 | signoff slack |
 | Hold, func and shift | not negative at every corner | +44.6 ps at SS, +27.2 ps at TT, +11.2 ps at FF | signoff slack |
@@ -110,7 +139,7 @@ signoff/rovuma_rast.toml --record` on run 14's build, own checks from its
 | SLVT share | at most 28% of cells | 10.3% (9,675 of 93,887 cells) | SLVT share check |
 | Size | 100,000 cells at most | 80,054 at synthesis, 93,887 placed | signoff size |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 | signoff mutants |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.1% of branches | signoff coverage |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.6% of branches | signoff coverage |
 | Gate-level simulation | every run, random and all-ones starts | 24 of 24 items pass | signoff gatesim |
 | Four-state simulation | no control output unknown after reset | 9 of 9 outputs, 0 unknown samples | four-state check |
 | Static IR drop | at most 2% on VDD, VSS, VDDA | VSS 1.491% (10.4 mV, at the sensor), VDD 1.122%, VDDA 0.299%, at 80.10 mW | signoff ir |
@@ -145,7 +174,8 @@ Open:
   the `pclk` period, and the bench runs only the nominal periods.
 - **Coverage of the new branch.** The launch state's refusal when the core
   reset begins while a transfer waits for the crossing (`rast_apb`,
-  lines 144 to 146) is reached by no bench run (coverage, run 14).
+  line 144), and its wait while the crossing is busy (the implied else of
+  line 147), are reached by no bench run (coverage, run 15).
 - **The four-state bench** gives up silently when a transfer does not
   complete within 100 or 200 cycles; it checks the outputs, not the
   transfers.
