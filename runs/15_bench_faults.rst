@@ -101,6 +101,10 @@ with a function-level sign-off run (``--only lock,design,bench,coverage,
 mutants,faults``, six threads) beside it; run 14's 69 minutes had no
 other load.
 
+``.ci/run`` on a clean clone of commit 4d8cc29 with an empty HOME, on an
+otherwise idle machine with the default threads, passed in 1,268 s (61
+model tests; ``bench``, ``mutants`` and ``coverage`` pass).
+
 4. Not run
 ==========
 

@@ -213,11 +213,10 @@ lock,design,bench,coverage,mutants`, the flow from synthesis to global
 placement with its constraint, macro and supply checks, `signoff run
 --early` on the placed database, the floorplan and scan check, and the
 four-state simulation of the RTL (`make ci-four-state`). The flow half
-starts first, and the checks after placement run side by side. On a clean clone of commit 943b117 with an empty HOME,
-`.ci/run` passed in 45 min 28 s (run 14) with four threads for its
-function and early sign-off checks, beside the release layout and its
-sign-off; its time on an idle machine with the default twelve threads was
-not measured (run 13: 18 min 13 s).
+starts first, and the checks after placement run side by side. On a
+clean clone of commit 4d8cc29 with an empty HOME, `.ci/run` passed in
+21 min 8 s on an otherwise idle machine with the default threads (run
+15).
 The CI placement lays out the current RTL from scratch in the released
 outline, with the spare clusters, and leaves out the timing-driven
 passes, so its slack is not the release's.
